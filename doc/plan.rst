@@ -1,0 +1,463 @@
+Colusa-RC specification
+=======================
+
+Colusa-RC is the residual coder of a VVC screen-content encoder. It takes
+residual blocks from the prediction stage, quantizes every sample once and codes
+the block three ways at the same time: transform skip (TS), horizontal BDPCM
+and vertical BDPCM. For every sample, each of the three lanes picks either the
+rounded-down level or the next level up, whichever costs less in distortion plus
+lambda-scaled rate of the transform-skip residual syntax. The rate and
+distortion of all three candidates go to mode decision on the cost port, and the
+coded values of the cheapest candidate go to the entropy coder on the level
+port.
+
+The block is one flat level, ``colusa_rc``, in ASAP7 at 1.0 GHz (SS, 0.63 V,
+100 C) with the long-life grade's derates. It holds twelve ``fakeram7_128x64``
+macros. Ports, beat formats and registers are in :doc:`interface`. This document
+gives the arithmetic, the schedule, the reset behaviour and the floorplan.
+
+Terms
+-----
+
+Block
+   A rectangle of W x H residual samples, W and H each 4, 8, 16 or 32. Sample
+   (x, y) has column x and row y. Samples outside the block count as zero
+   wherever a neighbour is needed.
+
+Level
+   The signed quantized value of a sample, chosen by a lane.
+
+Coded value
+   What the entropy coder writes for a sample. In the TS lane it is the level.
+   In the horizontal BDPCM lane it is ``l(x, y) - l(x - 1, y)``, and in the
+   vertical BDPCM lane ``l(x, y) - l(x, y - 1)``, with ``l`` of a sample outside
+   the block taken as 0.
+
+S
+   ``SAMPLES_PER_CYCLE`` in ``rc_pkg``, the number of decision units in each
+   lane and of quantizer slices. The build uses S = 8.
+
+Quantizer
+---------
+
+Each sample r is an 11-bit two's complement value (-1024 to 1023). The block's
+QP (0 to 63) gives ``per = QP / 6`` and ``rem = QP % 6``, both rounded down.
+
+.. list-table:: Scales by ``rem``
+   :header-rows: 1
+
+   * - rem
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - quantizer scale QS
+     - 26214
+     - 23302
+     - 20560
+     - 18396
+     - 16384
+     - 14564
+   * - level scale LS
+     - 40
+     - 45
+     - 51
+     - 57
+     - 64
+     - 72
+
+The floor magnitude is ``a = (|r| * QS[rem]) >> (14 + per)``. The two candidate
+magnitudes are ``m0 = a`` and ``m1 = a + 1``. A magnitude m is reconstructed as
+the decoder does it, ``rec(m) = (m * LS[rem] * 2^per + 32) >> 6``, and its
+distortion is ``D(m) = (|r| - rec(m))^2`` in squared sample units, the units of
+lambda. D fits in 22 bits. The candidate level is ``+m`` for ``r >= 0`` and
+``-m`` for ``r < 0``, so a sample of 0 has candidates 0 and +1.
+
+At QP 4 the step is 1 and ``a = |r|``. At QP 28 the step is 16: a sample of 14
+has ``a = 0``, ``D(0) = 196`` and ``D(1) = (14 - 16)^2 = 4``.
+
+Rate model
+----------
+
+The rate of a sample is the cost of the bins that the transform-skip residual
+syntax spends on its coded value c, given the coded values cL of its left
+neighbour and cA of its above neighbour in the same lane. Fifteen contexts carry
+the context-coded bins. The remainder is coded in bypass bins.
+
+.. list-table:: Bins of one sample
+   :header-rows: 1
+
+   * - bin
+     - value
+     - present when
+     - context
+   * - significance
+     - ``c != 0``
+     - always
+     - ``nsig``, where ``nsig = (cL != 0) + (cA != 0)``
+   * - sign
+     - ``c < 0``
+     - ``c != 0``
+     - ``3 + s`` in TS, ``6 + s`` in BDPCM
+   * - greater than 1
+     - ``m' > 1``
+     - ``c != 0``
+     - ``9 + nsig`` in TS, 12 in BDPCM
+   * - parity
+     - ``(m' - 2) & 1``
+     - ``m' > 1``
+     - 13
+   * - greater than 3
+     - ``m' > 3``
+     - ``m' > 1``
+     - 14
+   * - remainder
+     - ``e = (m' - 4) >> 1``
+     - ``m' > 3``
+     - bypass
+
+The sign context s comes from the signs of the neighbours' coded values. With
+``sgn`` giving -1, 0 or +1, s is 0 when both signs are 0 or when
+``sgn(cL) = -sgn(cA)``; otherwise s is 1 when both signs are at least 0, and 2
+in the remaining cases.
+
+The coded magnitude m' is ``|c|`` in the BDPCM lanes. The TS lane remaps it
+against ``p = max(|cL|, |cA|)``: m' is 1 when ``|c| = p``, ``|c| + 1`` when
+``|c| < p``, and ``|c|`` otherwise. With p = 0 nothing changes.
+
+The remainder e takes a Rice code of parameter 1 with an escape. For e < 10 it
+takes ``(e >> 1) + 2`` bypass bins. Otherwise, with ``u = e - 10``,
+``v = (u >> 2) + 1`` and ``n = floor(log2(v))``, it takes ``2n + 8`` bins. No
+coded value needs more than 24 bypass bins.
+
+Bin costs
+~~~~~~~~~
+
+A context state is the probability p1 that the bin is 1, in units of 2^-15
+(1 to 32767; 0 is read as 1). The probability of a 0 is ``p0 = 32768 - p1``.
+The cost of a bin whose probability is p is, in 1/32 of a bit,
+
+``cost(p) = 32 * (15 - e) - F[f]``
+
+where ``e = floor(log2(p))`` and ``f = ((p << 5) >> e) & 31`` are the
+exponent and the five bits below the leading one, and F is the table
+``round(32 * log2(1 + f / 32))``:
+
+``0 1 3 4 5 7 8 9 10 11 13 14 15 16 17 18 19 20 21 22 22 23 24 25 26 27 27 28 29 30 31 31``
+
+So an equiprobable bin (p1 = 16384) costs exactly 32, one bit, and every cost
+lies between 1 and 480 (9 bits). A bypass bin costs 32.
+
+Lambda (20 bits, unsigned, in units of 1/16) scales them. A context bin costs
+``(lambda * cost + 256) >> 9`` and n bypass bins cost
+``(lambda * n + 8) >> 4``, both in distortion units.
+
+For a candidate level, the rate R is the sum of its bins' costs in 1/32 bit
+(``32`` per bypass bin), and the scaled rate ``Lr`` is the sum of its
+context bins' scaled costs plus the scaled cost of its bypass bins.
+
+Decision
+--------
+
+Each lane decides every sample of the block. For a sample with neighbours
+already decided, it forms both candidates' coded values from its own candidate
+level and its neighbours' decided levels, prices each as
+``J = D(m) + Lr`` and takes the rounded-up candidate m1 only when its J is
+strictly lower. A lane's decisions therefore depend only on the block, its QP,
+lambda and table, and are the same whatever the schedule.
+
+The lane's sums for the block are its distortion ``Dsum`` (the D of every chosen
+level), its rate ``Rsum`` (the R of every chosen level, in 1/32 bit) and its
+cost ``Jsum`` (the J of every chosen level).
+
+Note that the choice for a sample prices only that sample's own bins. The effect
+of a choice on the contexts and BDPCM differences of later samples is not
+looked ahead.
+
+Candidates and winner
+---------------------
+
+The lane enables and the forced winner come from the registers and are sampled
+at the block's first beat. A forced lane counts as enabled. When no lane is
+enabled and none is forced, TS counts as enabled. The winner is the forced lane
+if any, otherwise the enabled lane with the lowest ``Jsum``; ties go to TS, then
+horizontal, then vertical. A disabled lane is not computed (its clock is gated)
+and reports zero rate and distortion.
+
+Every block gives three cost beats, TS then horizontal then vertical, on three
+consecutive cycles, before its first level beat. The winner's coded values go
+out on the level port.
+
+Level order
+-----------
+
+Stripes run along the longer side of the block. A block with ``W >= H`` is cut
+into stripes of rows that step along x, and a taller block into stripes of
+columns that step along y. A stripe has ``L = min(S, min(W, H))`` lines.
+
+The level port sends the block's coded values in decision order: stripe by
+stripe, within a stripe by step (the position along it, from 0), and within a
+step by line (from 0). Stripe s, step t, line k is sample ``(t, s*L + k)`` in a
+block of stripes of rows and ``(s*L + k, t)`` in a block of stripes of columns.
+Beat b carries the values numbered 8b to 8b + 7 in this order, so a block takes
+``W * H / 8`` beats, and a beat holds one step of eight lines or two consecutive
+steps of four.
+
+Schedule
+--------
+
+The lanes run a wavefront. Decision unit k of each lane owns line k of the
+stripe. It takes one step per cycle and runs one cycle behind unit k - 1. Its
+neighbour along the stripe is its own decision of the previous cycle, and its
+neighbour across the stripe is unit k - 1's decision of the previous cycle.
+Unit 0 takes its neighbour across the stripe from the neighbour line, which
+holds the last line of the previous stripe. Each lane maps "along" and "across"
+to left and above by the block's orientation.
+
+Every neighbour value that a context needs is known one cycle early, except
+which of its two candidates each neighbour chose. Each unit therefore prices
+both of its candidates for every combination of its neighbours' choices in
+stages ahead of the decision, and keeps one decision bit per combination. In
+the TS lane those are the left and above choices, four combinations. In a
+BDPCM lane the neighbours' coded values also depend on the choices of the
+samples before them (left-left and above-left in the horizontal lane,
+above-left and above-above in the vertical lane), which gives sixteen
+combinations. Those two older choices were made two cycles earlier, so the
+sixteen bits are reduced to four one stage before the decision. The decision
+itself is a register, a four-to-one select by the two newest choices and the
+wire to the next unit.
+
+A stripe starts no earlier than S cycles after the previous one, so that the
+last line of a stripe is decided before the next stripe needs it. In a block of
+more than one stripe every stripe is at least 2S long, so stripes follow each
+other without a gap, and blocks follow each other without a gap too. For S - 1
+cycles at a block boundary the units of one lane work on two blocks, so each
+sample carries its block's tag, size, orientation, QP, lambda, lane enables,
+forced winner and table select.
+
+A 32x32 block at S = 8 is four stripes of 32 steps, 128 cycles. A block with a
+side under S uses only ``L = 4`` units and runs at four samples a cycle.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - cycles per block
+   * - back-to-back 32x32, ports never stalled
+     - 128, so 8 samples a cycle
+   * - any block whose short side is at least S
+     - ``W * H / S``
+   * - blocks with a side of 4
+     - ``W * H / 4``
+   * - a block after a block that sends more level beats than it takes cycles
+     - waits for the previous-but-one winner to drain, see below
+
+Each lane writes its levels into its own level buffer. A block's winner buffer
+then drains on the level port while the next block's three lanes write into the
+other three buffers. The losing lanes keep their buffers, and the winning lane
+takes the buffer whose drain has just ended. When that drain has not ended, for
+example after a 32x32 block followed by an 8x8 block, the pipeline stops until
+it has, so a run of blocks takes at least as long as its level beats. The
+prediction stage then sees ``res_ready`` low. Levels are never dropped.
+
+Tables and context sets
+-----------------------
+
+After ``rst_n`` every context state is equiprobable (p1 = 16384). A block whose
+header asks for new contexts waits for one context set on the context port
+before its samples enter the lanes. A context set is fifteen words, one for each
+context in order 0 to 14, each carrying the block's tag, the context index and
+p1 (:doc:`interface`). The set replaces all fifteen states, which then serve
+every later block until the next set.
+
+The table builder converts the states into bin costs in bits and in lambda
+units for each block whose table differs from the previous block's: a block
+that brings a new set, a block whose lambda differs from the previous block's,
+and the first block after ``rst_n``. It writes the idle half of a
+double-buffered table, and each sample carries the half that it reads.
+
+The context port accepts words only while a block waits for its set. Words are
+discarded until one with index 0 arrives. A set is taken when its fifteen
+words carry indices 0 to 14 in order, with ``ctx_last`` on the last one only,
+and the tag of the waiting block. A set that breaks any of these rules is
+discarded whole, and the builder waits for the next word with index 0. After a
+reset of ``clk`` the entropy coder must resend every set that the reset cut,
+because the block that asked for it is dropped with the reset and its set will
+not be taken.
+
+Registers and crossings
+-----------------------
+
+The APB registers live in the ``pclk`` domain. The configuration (lane
+enables, forced winner, QP override and lambda override) crosses into ``clk``
+as one whole word by a four-phase handshake, whose request and acknowledge each
+pass a two-stage synchronizer. The word is sent again after each change and
+whenever the ``clk`` side reports that it has no configuration, which it does
+from its reset until the first word has arrived. The core uses the last word
+that arrived, sampled at each block's first beat. The block count crosses back
+into ``pclk`` the same way.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is
+synchronized on both edges by two flip-flops and then registered once, and
+every other register has a synchronous reset from that registered signal. A
+reset therefore takes effect at the fourth rising edge of its clock after the
+reset input falls (the fifth if the first edge comes within the synchronizer's
+setup time), and ends at the fourth edge after it rises. At the edge where it
+takes effect, every valid and ready output of the domain clears, so no port
+offers or accepts a transfer while the logic behind it is in reset. A transfer
+that completes on an earlier edge is accepted and then lost in the reset.
+
+Each reset must be held for at least four rising edges of its own clock, with
+that clock running. The resets may be asserted alone or together, in any order.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - The pipeline, the residual banks and the level buffers are emptied, and
+       the partial block and any block not yet fully sent on the level port
+       are dropped, with no cost or level beats. The tables return to
+       equiprobable states, and the block count to 0. After the reset,
+       ``res_ready`` stays low until the configuration word from the registers
+       has arrived, so no block is coded with a default configuration. If
+       ``presetn`` is still asserted then, the core waits for it too.
+   * - ``presetn``
+     - The registers return to their reset values, and ``apb_ready`` stays low
+       during the reset. The core keeps its last configuration and goes on
+       coding. After the reset the registers send their reset values to the
+       core, which uses them from the next block's first beat after they arrive.
+
+A status read (block count) while the ``clk`` domain is in reset completes with
+``apb_slverr`` and reads 0, so no APB transfer waits on the other domain.
+
+Clocks and test
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``pclk``
+     - held
+   * - ``func``
+     - 1.0 ns
+     - 10 ns
+     - ``scan_en = 0``, ``scan_mode = 0``
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en = 1``, ``scan_mode = 1``
+
+The two clocks are asynchronous. Clock gates are ``ICG`` cells behind the
+wrapper ``rc_clock_gate``, with the test enable on ``scan_en``. Each pipeline
+stage group and each lane has one, enabled by its valid or by the domain's
+reset, so the synchronous reset reaches every register behind it. Valid and
+handshake registers are not gated. In ``scan_mode`` the resets come straight
+from ``rst_n`` and ``presetn``. There are eight scan chains, seven on ``clk``
+and one on ``pclk``.
+
+Grade
+-----
+
+The long-life grade tightens the kit at build time, and every flow step and
+mode uses its output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - late cell derate, setup
+     - 1.05 x 1.06 = 1.113 (on-chip variation times end of life)
+   * - early cell derate
+     - 0.95
+   * - net derates
+     - 1.05 late, 0.95 early
+   * - macros (typical view only)
+     - 1.10 x 1.06 = 1.166 late, 0.90 early
+   * - maximum transition
+     - 90 ps on data, 60 ps on clock paths, at every corner
+   * - clock routing above the leaf buffers
+     - M5 and M6
+
+Folding aging into the late derate is conservative for hold by 6% of the
+capture clock's unshared path, and is used instead of a second hold analysis.
+Hold is checked at SS and FF.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``clk``
+     - 1.0 ns; uncertainty 30 ps setup, 8 ps hold
+   * - ``pclk``
+     - 10 ns; uncertainty 300 ps setup, 8 ps hold
+   * - ``res_*`` input and output delay
+     - 400 ps
+   * - ``ctx_*``
+     - 350 ps
+   * - ``lvl_*``
+     - 350 ps
+   * - ``cost_*`` output delay
+     - 550 ps
+   * - ``apb_*``
+     - 4.5 ns
+   * - clock skew, insertion delay
+     - 80 ps, 350 ps
+
+Port delays count from the mean clock arrival at the registers. Every output
+comes from a register, and every input goes to a register before any logic,
+except ``lvl_ready``, which goes to a skid buffer.
+
+Floorplan
+---------
+
+The die is an L: a box of 1.5:1 with its north-east quarter left to the entropy
+coder. Residual input and APB enter on the west edge, the context port and the
+level port sit on the notch's inner edges, and the cost port leaves on the south
+edge.
+
+.. list-table:: Area at 52% utilization
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells after the tree (estimate)
+     - 58,000 x 0.167 um2 = 9,700 um2
+   * - macros
+     - 12 x 361 um2 = 4,330 um2
+   * - L core at 52%
+     - about 27,000 um2, in a box of about 232 x 155 um
+   * - each quarter
+     - about 116 x 77.5 um
+
+The residual macros stand as two columns of two against the west edge of the
+north-west quarter, with the input registers, the transpose, the APB registers,
+the table builder and the first half of the quantizer beside them. The
+quantizer's slices lie side by side along x above the lanes, and each lane is a
+row of its S decision units under them (TS, then horizontal, then vertical), so
+that unit k of every lane sits under slice k and the wire from unit k to unit
+k + 1 is short. The eight level macros stand in the top of the south-east
+quarter as four columns of two, with pins facing west and a channel of about
+8 um each. The lanes' deskew and sums, the level writes and the cost output fill
+the quarter below them. The outline is redrawn from the first placed netlist.
+
+Power comes in on M9 and M8 straps over the whole L, down to the M1 and M2
+rails and to the macros' M4 supply pins. At least two straps of each net cross
+every macro, because a single via stack to one pin would drop about half of the
+2% budget at 3 mW a macro.
