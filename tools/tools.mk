@@ -1,0 +1,3 @@
+SYNTHESIS = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
+LAYOUT = laypnr -threads $(THREADS) -exit
+EQUIVALENCE = sh tools/equivalence.sh
