@@ -1,0 +1,90 @@
+source flow/settings.tcl
+set out $::env(STAGE_DIR)
+file mkdir $out
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+foreach library $libraries {
+  read_liberty $library
+}
+read_verilog $::env(NETLIST)
+link_design $top
+read_sdc constraints/flow.sdc
+set_dont_use $dont_use
+
+# cell area, counting each flop at the size of its scan twin
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^DFFHQN(x[0-9]+_ASAP7_75t_.*)$} [$master getName] -> suffix]} {
+    set twin [[ord::get_db] findMaster SDFH$suffix]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / 1e6}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# the L is three quarters of a 1.5:1 box
+set l_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
+set core_width [expr {sqrt($aspect * $l_area / 0.75)}]
+set macro [[ord::get_db] findMaster $macro_master]
+set macro_width [expr {[$macro getWidth] / 1e3}]
+set macro_height [expr {[$macro getHeight] / 1e3}]
+
+# four level columns with their channels must fit the south-east quarter
+set least_width [expr {2 * (4 * ($macro_width + $pin_channel) + $pin_channel)}]
+set outline_bound area
+if {$core_width < $least_width} {
+  set core_width $least_width
+  set outline_bound "level macro columns"
+}
+set half_step [expr {2 * $site_width}]
+set core_width [expr {ceil($core_width / $half_step) * $half_step}]
+set core_height [expr {ceil($core_width / $aspect / (2 * $row_height)) * 2 * $row_height}]
+
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+set xm [expr {$x0 + $core_width / 2}]
+set ym [expr {$y0 + $core_height / 2}]
+set die_width [expr {$x1 + $core_margin}]
+set die_height [expr {$y1 + $core_margin}]
+set die_notch_x [expr {$xm + $core_margin}]
+set die_notch_y [expr {$ym + $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width 0 $die_width $die_notch_y $die_notch_x $die_notch_y $die_notch_x $die_height 0 $die_height] \
+  -core_area [list $x0 $y0 $x1 $y0 $x1 $ym $xm $ym $xm $y1 $x0 $y1]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+source grade/long_life_routing.tcl
+
+source flow/macros.tcl
+source flow/pins.tcl
+
+# taps; the halo clears the pin channels of rows, and row pieces under 14 um beside a macro would get no tap, so they are dropped
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
+
+source flow/pdn.tcl
+source flow/scan_swap.tcl
+global_connect
+
+set report [open $out/outline.rpt w]
+puts $report [format "cell area %.1f um2, macro area %.1f um2, growth %.2f, utilization %.2f" $cell_area $macro_area $cell_growth $utilization]
+puts $report [format "core box %.3f x %.3f um, L core %.1f um2, set by %s" $core_width $core_height [expr {0.75 * $core_width * $core_height}] $outline_bound]
+puts $report [format "die %.3f x %.3f um, notch corner %.3f %.3f" $die_width $die_height $die_notch_x $die_notch_y]
+close $report
+
+write_db $out/$top.odb
+write_def $out/$top.def
