@@ -177,6 +177,7 @@ Context load
 ``ctx_ready`` is high only while a block that asked for new contexts waits for
 its set. The rules for discarding words and sets are in :doc:`plan`.
 ``ctx_last`` must be high on the word with index 14 and on no other.
+``ctx_ready`` falls for one cycle after each word with index 13 is taken.
 
 .. list-table:: Contexts
    :header-rows: 1
@@ -288,7 +289,7 @@ is ignored and completes with ``apb_slverr``.
      - STATUS
      - RO
      - 0 the core holds the current configuration; 1 the ``clk`` domain is in
-       reset
+       reset, or left it less than 64 ``clk`` cycles ago
      - 0x0000_0000
    * - 0x014
      - BLOCK_COUNT
@@ -296,7 +297,8 @@ is ignored and completes with ``apb_slverr``.
      - 31:0 blocks whose cost beats have been sent since ``rst_n``, modulo 2^32
      - 0
 
-Unused bits read 0. BLOCK_COUNT is sent from ``clk`` as a whole word and lags
+Unused bits read 0, and ``apb_rdata`` is 0 on writes. An address that is not a
+multiple of 4 is unmapped. BLOCK_COUNT is sent from ``clk`` as a whole word and lags
 the core by at most a few ``pclk`` cycles after each handshake. Reading it while
 the ``clk`` domain is in reset completes with ``apb_slverr`` and reads 0.
 

@@ -282,7 +282,8 @@ and the first block after ``rst_n``. It writes the idle half of a
 double-buffered table, and each sample carries the half that it reads.
 
 The context port accepts words only while a block waits for its set. Words are
-discarded until one with index 0 arrives. A set is taken when its fifteen
+discarded until one with index 0 arrives, and a word with index 0 always starts
+a new set, even inside a set. Reserved bits are ignored. A set is taken when its fifteen
 words carry indices 0 to 14 in order, with ``ctx_last`` on the last one only,
 and the tag of the waiting block. A set that breaks any of these rules is
 discarded whole, and the builder waits for the next word with index 0. After a
@@ -330,7 +331,10 @@ that clock running. The resets may be asserted alone or together, in any order.
        equiprobable states, and the block count to 0. After the reset,
        ``res_ready`` stays low until the configuration word from the registers
        has arrived, so no block is coded with a default configuration. If
-       ``presetn`` is still asserted then, the core waits for it too.
+       the ``pclk`` domain is in reset then (from the edge at which
+       ``presetn`` takes effect), the core waits for that reset to end and
+       for the word that follows it. A word that the registers sent before
+       ``presetn`` took effect can still arrive and be used.
    * - ``presetn``
      - The registers return to their reset values, and ``apb_ready`` stays low
        during the reset. The core keeps its last configuration and goes on
@@ -338,7 +342,16 @@ that clock running. The resets may be asserted alone or together, in any order.
        core, which uses them from the next block's first beat after they arrive.
 
 A status read (block count) while the ``clk`` domain is in reset completes with
-``apb_slverr`` and reads 0, so no APB transfer waits on the other domain.
+``apb_slverr`` and reads 0, so no APB transfer waits on the other domain. The
+``pclk`` side counts the ``clk`` domain as in reset from its reset until 64
+``clk`` cycles after it ends, so that a reset of four ``clk`` cycles is always
+seen in ``pclk``.
+
+After its own reset, each side of a handshake waits before it sends (4
+``pclk`` cycles for the configuration, 64 ``clk`` cycles for the block count),
+so that a request cut short by the reset has drained from the far
+synchronizer. This holds for ``pclk`` periods up to 15 ``clk`` periods, which
+covers the ``func`` and ``shift`` modes.
 
 Clocks and test
 ---------------
