@@ -38,7 +38,6 @@ source grade/long_life_routing.tcl
 
 # every endpoint and port is timed
 check_setup -verbose > $out/check_setup.rpt
-report_checks -unconstrained -format end > $out/unconstrained.rpt
 stop_on_lines $out/check_setup.rpt {^(?!generated-by).+$} "check_setup finds gaps in the constraints"
 
 # every supply pin reaches the grid
@@ -46,18 +45,19 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# port buffers; inputs under case analysis are skipped, so scan_mode gets its own
+# port buffers; buffer_ports skips inputs under case analysis, so scan_mode gets its own
 buffer_ports -inputs -outputs
-foreach port [get_ports {scan_mode}] {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name $port] \
-    -buffer_name input_buffer_[get_full_name $port] -net_name net_buffered_[get_full_name $port]
-}
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_mode -buffer_name input_buffer_scan_mode -net_name net_buffered_scan_mode
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 write_stage place_global
 
+# legalizing stretches wires, so the slew limits are repaired again on the legal places
+detailed_placement
+estimate_parasitics -placement
+repair_design
 detailed_placement
 estimate_parasitics -placement
 check_placement -verbose
