@@ -64,14 +64,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random",
-      "+test=stalls",
-      "+test=lambda",
-      "+test=registers",
-      "+test=resets",
-      "+test=minreset",
-      "+test=contexts",
-      "+test=mixed"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stalls +seed=3",
+      "+test=stalls +seed=11",
+      "+test=lambda +seed=4",
+      "+test=registers +seed=5",
+      "+test=resets +seed=6",
+      "+test=minreset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=minreset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=contexts +seed=9",
+      "+test=mixed +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -145,14 +145,13 @@ module colusa_rc_tb;
   bit clk_in_reset;
   bit clk_checked;
   int clk_resets;
-  bit clk_awaiting_config;
+  bit clk_waits_for_pclk;
 
   // pclk domain reset tracking
   int pclk_low_edges;
   int pclk_high_edges;
   bit pclk_in_reset;
   bit pclk_checked;
-  int pclk_resets;
 
   // residual input as the block sees it
   int states [CONTEXTS];
@@ -160,7 +159,6 @@ module colusa_rc_tb;
   rc_config_t in_config;
   int in_beats;
   bit in_active;
-  int blocks_started;
   int blocks_complete;
   int blocks_cut;
   int beats_discarded;
@@ -176,6 +174,7 @@ module colusa_rc_tb;
   int ctx_sets_taken;
   int ctx_sets_broken;
   bit ctx_ready_reported;
+  bit ctx_after_index13;
 
   // outputs
   rc_expect expect_cost [$];
@@ -190,7 +189,6 @@ module colusa_rc_tb;
   logic [127:0] lvl_data_held;
   logic lvl_first_held;
   logic [11:0] lvl_tag_held;
-  int zero_rate_lambda_zero;
 
   // drivers
   rc_res_item res_items [$];
@@ -213,7 +211,6 @@ module colusa_rc_tb;
   int lvl_stall_percent;
   int lvl_stall_max;
   int lvl_stall_left;
-  bit res_ready_fell;
   bit drivers_on;
 
   // clocks
@@ -259,12 +256,12 @@ module colusa_rc_tb;
       fail($sformatf("port active while rst_n reset is in effect: res_ready %b ctx_ready %b lvl_valid %b cost_valid %b",
                      res_ready, ctx_ready, lvl_valid, cost_valid));
     end
-    if (clk_awaiting_config && res_ready === 1'b1) begin
-      if (presetn !== 1'b1 || pclk_in_reset) begin
-        fail($sformatf("res_ready rose after rst_n while the registers were still in reset (presetn %b, %0d pclk edges into the reset)",
-                       presetn, pclk_low_edges + pclk_high_edges));
-      end
-      clk_awaiting_config = 1'b0;
+    if (clk_waits_for_pclk && !pclk_in_reset) begin
+      clk_waits_for_pclk = 1'b0;
+    end
+    if (clk_waits_for_pclk && res_ready === 1'b1) begin
+      fail("res_ready rose after rst_n while the registers, in reset when rst_n ended, were still in reset");
+      clk_waits_for_pclk = 1'b0;
     end
   endfunction
 
@@ -294,7 +291,6 @@ module colusa_rc_tb;
       in_config = cfg_core;
       in_beats = 0;
       in_active = 1'b1;
-      blocks_started++;
       if (in_block.new_ctx) begin
         ctx_wait_tags.push_back(in_block.tag);
       end
@@ -320,6 +316,10 @@ module colusa_rc_tb;
     int index;
     int p1;
     bit last;
+    if (ctx_after_index13 && ctx_ready !== 1'b0) begin
+      fail("ctx_ready did not fall for a cycle after a word with index 13");
+    end
+    ctx_after_index13 = 1'b0;
     if (ctx_ready === 1'b1 && ctx_wait_tags.size() == 0) begin
       if (!ctx_ready_reported) begin
         fail("ctx_ready high while no block waits for a context set");
@@ -336,12 +336,15 @@ module colusa_rc_tb;
     index = int'(ctx_data[19:16]);
     p1 = int'(ctx_data[14:0]);
     last = ctx_last;
-    if (ctx_next_index < 0) begin
-      if (index != 0) begin
-        return;
+    ctx_after_index13 = (index == 13);
+    if (index == 0) begin
+      if (ctx_next_index >= 0) begin
+        ctx_sets_broken++;
       end
       ctx_next_index = 0;
       ctx_collect = new();
+    end else if (ctx_next_index < 0) begin
+      return;
     end
     if (ctx_wait_tags.size() == 0 || index != ctx_next_index || tag != ctx_wait_tags[0] || last != (index == 14)) begin
       ctx_next_index = -1;
@@ -378,8 +381,6 @@ module colusa_rc_tb;
       void'(done_configs.pop_front());
       e = new();
       e.block = block;
-      e.configuration = configuration;
-      e.states = states;
       e.result = code_block(block, configuration, states);
       e.seq = block_seq++;
       if ($test$plusargs("trace_model")) begin
@@ -415,7 +416,6 @@ module colusa_rc_tb;
     end
     e = expect_cost[0];
     if (lane == 0) begin
-      e.first_cost_cycle = cycle;
       first_cost_cycles.push_back(cycle);
     end
     expected = cost_beat(e.result, lane, e.block.tag);
@@ -426,7 +426,6 @@ module colusa_rc_tb;
                      expected[95:76], cost_data[95:76]));
     end
     if (e.result.enabled[lane] && cost_data[63:32] == 0) begin
-      zero_rate_lambda_zero++;
       fail($sformatf("%s lane %s reports zero rate", block_text(e), lane_name(lane)));
     end
     e.cost_beats++;
@@ -552,6 +551,7 @@ module colusa_rc_tb;
     ctx_wait_tags.delete();
     taken_sets.delete();
     ctx_next_index = -1;
+    ctx_after_index13 = 1'b0;
     expect_cost.delete();
     expect_lvl.delete();
     cost_next_lane = 0;
@@ -570,7 +570,6 @@ module colusa_rc_tb;
         clk_in_reset = 1'b1;
         clk_checked = 1'b1;
         clk_resets++;
-        clk_awaiting_config = 1'b1;
         flush_clk_domain();
       end
     end else begin
@@ -579,6 +578,7 @@ module colusa_rc_tb;
         clk_high_edges++;
         if (clk_high_edges == 4) begin
           clk_in_reset = 1'b0;
+          clk_waits_for_pclk = pclk_in_reset;
         end
       end
     end
@@ -704,9 +704,6 @@ module colusa_rc_tb;
       advance_model();
       observe_cost();
       observe_levels();
-      if (res_ready === 1'b0) begin
-        res_ready_fell = 1'b1;
-      end
     end
     track_clk_reset();
     if (drivers_on) begin
@@ -733,7 +730,6 @@ module colusa_rc_tb;
       if (pclk_low_edges == 4) begin
         pclk_in_reset = 1'b1;
         pclk_checked = 1'b1;
-        pclk_resets++;
       end
     end else begin
       pclk_low_edges = 0;
@@ -800,8 +796,9 @@ module colusa_rc_tb;
     logic [31:0] rdata;
     logic slverr;
     apb_access(1'b1, addr, wdata, rdata, slverr);
-    if (slverr !== expected_slverr) begin
-      fail($sformatf("write of %08x to %03x: apb_slverr %b, expected %b", wdata, addr, slverr, expected_slverr));
+    if (slverr !== expected_slverr || rdata !== 32'd0) begin
+      fail($sformatf("write of %08x to %03x: apb_slverr %b apb_rdata %08x, expected %b and 0", wdata, addr, slverr,
+                     rdata, expected_slverr));
     end
   endtask
 
@@ -968,6 +965,7 @@ module colusa_rc_tb;
   function automatic void queue_cut_block(rc_block block, int beats);
     rc_res_item item;
     item = new(block);
+    item.id = ++item_count;
     item.send_beats = beats;
     res_items.push_back(item);
   endfunction
@@ -1163,7 +1161,7 @@ module colusa_rc_tb;
       end
     end
     if (max_bins != 24) begin
-      fail($sformatf("model: largest remainder takes %0d bypass bin_count", max_bins));
+      fail($sformatf("model: largest remainder takes %0d bypass bins", max_bins));
     end
 
     if (sign_context(0, 0) != 0 || sign_context(1, -1) != 0 || sign_context(-2, 3) != 0 || sign_context(1, 0) != 1
@@ -1177,7 +1175,7 @@ module colusa_rc_tb;
       fail("model: lambda scaling");
     end
 
-    // coded value 5 alone: five context bin_count and two bypass bin_count
+    // coded value 5 alone takes five context bins and two bypass bins
     price_value(LANE_TS, 5, 0, 0, equiprobable, 16, rate, scaled);
     if (rate != 7 * 32 || scaled != 7) begin
       fail($sformatf("model: rate of 5 is %0d (%0d scaled)", rate, scaled));
@@ -1399,7 +1397,7 @@ module colusa_rc_tb;
     rc_block block;
     int cut_items;
     int stray_items;
-    int fell_before;
+    int complete_before;
 
     res_gap_percent = 30;
     ctx_gap_percent = 50;
@@ -1434,13 +1432,12 @@ module colusa_rc_tb;
     res_gap_percent = 0;
     lvl_stall_percent = 0;
     lvl_stall_left = 1500;
-    res_ready_fell = 1'b0;
-    fell_before = blocks_complete;
+    complete_before = blocks_complete;
     for (int i = 0; i < 8; i++) begin
       queue_block(make_block(32, 32, 30, lambda_for_qp(30), 1'b0, STYLE_MIXED));
     end
     wait_clk(1400);
-    if (blocks_complete - fell_before >= 8) begin
+    if (blocks_complete - complete_before >= 8) begin
       fail("stalls: all eight blocks entered while the level port was stopped");
     end
     if (res_items.size() == 0) begin
@@ -1756,7 +1753,7 @@ module colusa_rc_tb;
     @(posedge pclk);
     #3.0;
     presetn = 1'b0;
-    wait_clk(30);
+    wait_clk(60);
     #(0.3 * period_ns);
     rst_n = 1'b0;
     wait_clk(8);
@@ -1856,7 +1853,7 @@ module colusa_rc_tb;
     queue_block(make_block(8, 4, 26, 500, 1'b0, STYLE_SCREEN));
     wait_drained();
 
-    // broken sets ahead of the right one are discarded whole
+    // broken sets ahead of the right one are discarded whole, and a word with index 0 starts a new set
     taken = ctx_sets_taken;
     broken = ctx_sets_broken;
     block = make_block(16, 16, 27, 700, 1'b1, STYLE_SCREEN);
@@ -1876,11 +1873,16 @@ module colusa_rc_tb;
       ctx_words.push_back({32'(last_item_id()), 1'b0, context_word(tag, i, set.p1[i])});
     end
     queue_context_words(tag ^ 8'h5A, set);
+    queue_context_words(tag, set, 0, 6);
+
+    // the right set follows with its reserved bits set, which are ignored
     set = random_context_set(rng, SET_EXTREME);
-    queue_context_words(tag, set);
+    for (int i = 0; i <= 14; i++) begin
+      ctx_words.push_back({32'(last_item_id()), 1'(i == 14), context_word(tag, i, set.p1[i]) | 32'h00F0_8000});
+    end
     wait_drained();
-    if (ctx_sets_taken != taken + 1 || ctx_sets_broken != broken + 4) begin
-      fail($sformatf("bench: %0d sets taken and %0d broken where 1 and 4 were sent", ctx_sets_taken - taken,
+    if (ctx_sets_taken != taken + 1 || ctx_sets_broken != broken + 5) begin
+      fail($sformatf("bench: %0d sets taken and %0d broken where 1 and 5 were sent", ctx_sets_taken - taken,
                      ctx_sets_broken - broken));
     end
 
@@ -1976,17 +1978,19 @@ module colusa_rc_tb;
     lvl_stall_percent = 0;
     lvl_stall_max = 1;
     lvl_stall_left = 0;
+    ctx_driver_resets = 0;
+    ctx_showing = 1'b0;
     clk_low_edges = 0;
     clk_high_edges = 0;
     clk_in_reset = 1'b0;
     clk_checked = 1'b0;
     clk_resets = 0;
-    clk_awaiting_config = 1'b0;
+    clk_waits_for_pclk = 1'b0;
+    ctx_after_index13 = 1'b0;
     pclk_low_edges = 0;
     pclk_high_edges = 0;
     pclk_in_reset = 1'b0;
     pclk_checked = 1'b0;
-    pclk_resets = 0;
     cfg_settled = 1'b0;
     drivers_on = 1'b0;
     item_count = 0;

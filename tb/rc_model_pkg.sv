@@ -143,7 +143,7 @@ package rc_model_pkg;
     return magnitude;
   endfunction
 
-  // bin_count of one coded value, rate in 1/32 bit and lambda-scaled rate
+  // bins of one coded value, rate in 1/32 bit and lambda-scaled rate
   function automatic void price_value(input int lane, input int coded, input int left, input int above,
                                       input int states [CONTEXTS], input int lambda,
                                       output int rate, output longint scaled);
@@ -395,7 +395,7 @@ package rc_model_pkg;
     return result;
   endfunction
 
-  // level order: stripes along the longer side, then step, then line
+  // stripes along the longer side, then step, then line
   function automatic void level_order(int width, int height, int samples_per_cycle,
                                       ref int order_x [$], ref int order_y [$]);
     int lines;

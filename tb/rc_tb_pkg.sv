@@ -190,16 +190,13 @@ package rc_tb_pkg;
   // what the bench expects of one block on the cost and level ports
   class rc_expect;
     rc_block block;
-    rc_config_t configuration;
     rc_result result;
-    int states [CONTEXTS];
     int seq;
     int order_x [$];
     int order_y [$];
     int cost_beats;
     bit cost_done;
     longint cost_done_cycle;
-    longint first_cost_cycle;
     int level_beats;
     bit level_seen;
     int level_errors;
