@@ -175,7 +175,7 @@ Context load
      - p1, probability of a 1 in units of 2^-15
 
 ``ctx_ready`` is high only while a block that asked for new contexts waits for
-its set. The rules for discarding words and sets are in :doc:`plan`.
+its set, from the block's first beat until the last word of its set is taken. The rules for discarding words and sets are in :doc:`plan`.
 ``ctx_last`` must be high on the word with index 14 and on no other.
 ``ctx_ready`` falls for one cycle after each word with index 13 is taken.
 
@@ -311,7 +311,8 @@ Where requests meet
    * - case
      - outcome
    * - APB write while a block runs
-     - The block keeps the configuration that it sampled at its first beat.
+     - The block keeps the configuration that was in force in ``clk`` when
+       its first beat was taken.
        The new word is used from the first block whose first beat comes after
        it has arrived in ``clk``.
    * - Several writes before the word arrives

@@ -314,7 +314,8 @@ reset input falls (the fifth if the first edge comes within the synchronizer's
 setup time), and ends at the fourth edge after it rises. At the edge where it
 takes effect, every valid and ready output of the domain clears, so no port
 offers or accepts a transfer while the logic behind it is in reset. A transfer
-that completes on an earlier edge is accepted and then lost in the reset.
+that completes on that edge or an earlier one is accepted on the interface and
+then lost in the reset. Every output of the domain is known from that edge on.
 
 Each reset must be held for at least four rising edges of its own clock, with
 that clock running. The resets may be asserted alone or together, in any order.
