@@ -122,10 +122,10 @@ module colusa_rc (
   logic                block_start;
   rc_pkg::block_meta_t block_meta;
   logic [1:0]          half_active;
-  logic [7:0][10:0]    skewed;
+  logic [S-1:0][10:0]  skewed;
   logic                step_valid;
   logic [4:0]          step_index;
-  logic [1:0]          step_stripe;
+  logic [2:0]          step_stripe;
   logic                step_first;
   logic                step_last;
   logic [3:0]          step_per;
@@ -284,9 +284,14 @@ module colusa_rc (
   );
 
   // cost output and winner
+  // a lane repeats its sum pulse while hold is high, so only the cycle that
+  // leaves the hold counts
+  logic [2:0]          sum_taken;
   logic                win_valid;
   logic [1:0]          win_lane;
   rc_pkg::block_meta_t win_meta;
+
+  assign sum_taken = sum_valid & ~{3{hold}};
 
   rc_cost u_cost (
     .clk        (clk),
@@ -294,7 +299,7 @@ module colusa_rc (
     .scan_en    (scan_en),
     .meta_valid (meta_valid),
     .meta       (meta),
-    .sum_valid  (sum_valid),
+    .sum_valid  (sum_taken),
     .dsum       (dsum),
     .rsum       (rsum),
     .jsum       (jsum),

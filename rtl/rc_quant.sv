@@ -4,10 +4,10 @@ module rc_quant (
   input  logic                                              scan_en,
   input  logic                                              hold,
 
-  input  logic [7:0][10:0]                                  samples_in,
+  input  logic [rc_pkg::SAMPLES_PER_CYCLE-1:0][10:0]        samples_in,
   input  logic                                              step_valid,
   input  logic [4:0]                                        step_index,
-  input  logic [1:0]                                        step_stripe,
+  input  logic [2:0]                                        step_stripe,
   input  logic                                              step_first,
   input  logic                                              step_last,
   input  logic [3:0]                                        step_per,
@@ -31,7 +31,7 @@ module rc_quant (
 
   typedef struct packed {
     logic [4:0] index;
-    logic [1:0] stripe;
+    logic [2:0] stripe;
     logic       first;
     logic       last;
     logic [3:0] per;
@@ -112,7 +112,7 @@ module rc_quant (
 
     assign samples[k].valid = unit_valid[DEPTH];
     assign samples[k].step = line[k + DEPTH].index;
-    assign samples[k].line = line[k + DEPTH].lines4 ? 5'(k) : {line[k + DEPTH].stripe, 3'(k)};
+    assign samples[k].line = line[k + DEPTH].lines4 ? {line[k + DEPTH].stripe, 2'(k)} : {line[k + DEPTH].stripe[1:0], 3'(k)};
     assign samples[k].block_start = line[k + DEPTH].first;
     assign samples[k].block_end = line[k + DEPTH].last;
     assign samples[k].cols = line[k + DEPTH].cols;

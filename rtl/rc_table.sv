@@ -118,9 +118,12 @@ module rc_table #(
     end
   end
 
-  // the word in flight may close the set, so ready drops before index 14
+  // ready falls for a cycle after each word with index 13. The index is only
+  // known once the word is registered, so ready is low after every cycle in
+  // which it was high. That also leaves at most one word in flight when a set
+  // closes.
   logic ready_next;
-  assign ready_next = (state == WAIT_SET) & ~set_taken & ~pending[prep_bank] & ~(ctx_ready & collecting_next & (expect_next == 4'd14));
+  assign ready_next = (state == WAIT_SET) & ~set_taken & ~pending[prep_bank] & ~ctx_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -172,8 +175,10 @@ module rc_table #(
   end
 
   // half locks
-  // a half stays locked for 7 cycles of skew and 6 of quantizer after its last
-  // drain, then 40 more while a lane may still hold one of its samples
+  // a half stays locked for up to 7 cycles of skew and 6 of quantizer after
+  // its last drain, then 40 more while a lane may still hold one of its
+  // samples. The skew is 7 cycles at S = 8, so the count is only longer than
+  // needed at S = 4.
   logic [1:0][5:0] lock_count;
   logic [1:0]      half_busy;
 
