@@ -177,7 +177,9 @@ Context load
 ``ctx_ready`` is high only while a block that asked for new contexts waits for
 its set, from the block's first beat until the last word of its set is taken. The rules for discarding words and sets are in :doc:`plan`.
 ``ctx_last`` must be high on the word with index 14 and on no other.
-``ctx_ready`` falls for one cycle after each word with index 13 is taken.
+``ctx_ready`` is low in the cycle after each word is taken, because the
+inputs are registered before the index is decoded, so a set takes at least 30
+cycles.
 
 .. list-table:: Contexts
    :header-rows: 1
