@@ -1,0 +1,92 @@
+SIMULATE ?= sh tools/simulate.sh
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+MODES := func shift
+CORNERS := SS TT FF
+
+# latest layout products
+latest = $(firstword $(wildcard $(foreach stage,$(1),$(BUILD)/$(stage)/$(TOP).$(2))))
+CLOCK_DB ?= $(call latest,final route cts,odb)
+SCAN_NETLIST ?= $(call latest,final route cts scan,v)
+FINAL_NETLIST ?= $(BUILD)/final/$(TOP).v
+CLOCK_SPEF ?= $(wildcard $(BUILD)/final/$(TOP).spef)
+
+CLOCK_TABLES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clocks/$(mode)_$(corner).tsv))
+
+.PHONY: checks check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-scripts-fail
+
+checks: check-floorplan check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset
+
+# clock pins by mode and corner
+$(CHECKS)/clocks/%.tsv: $(CLOCK_DB) scripts/measure_clocks.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc \
+  constraints/interface.tcl grade/long_life.tcl
+	@mkdir -p $(@D) $(LOGS)
+	@test -n "$(CLOCK_DB)" || { echo "clock checks could not run: no clock tree database under $(BUILD) (or name one with CLOCK_DB=)"; exit 1; }
+	CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CHECK_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CHECK_TABLE=$@.part \
+	  $(if $(filter func_SS,$*),CHECK_WIRES=$(@D)/wires.tsv) \
+	  $(LAYOUT) scripts/measure_clocks.tcl > $(LOGS)/clocks_$*.log 2>&1 || { tail -n 5 $(LOGS)/clocks_$*.log; exit 1; }
+	@mv $@.part $@
+
+$(CHECKS)/clocks/wires.tsv: $(CHECKS)/clocks/func_SS.tsv
+
+check-clock-skew: $(CHECKS)/clocks/func_SS.tsv $(CHECKS)/clocks/func_FF.tsv
+	python3 scripts/check_clocks.py --database "$(CLOCK_DB)" --report $(CHECKS)/clock_skew.rpt skew $^ || { cat $(CHECKS)/clock_skew.rpt; exit 1; }
+	@cat $(CHECKS)/clock_skew.rpt
+
+check-clock-slew: $(CLOCK_TABLES)
+	python3 scripts/check_clocks.py --database "$(CLOCK_DB)" --report $(CHECKS)/clock_slew.rpt slew $^ || { head -n 40 $(CHECKS)/clock_slew.rpt; exit 1; }
+	@cat $(CHECKS)/clock_slew.rpt
+
+check-clock-wire: $(CHECKS)/clocks/wires.tsv
+	python3 scripts/check_clocks.py --database "$(CLOCK_DB)" --report $(CHECKS)/clock_wire.rpt wire $< || { cat $(CHECKS)/clock_wire.rpt; exit 1; }
+	@cat $(CHECKS)/clock_wire.rpt
+
+check-slvt:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_slvt_share.py $(FINAL_NETLIST) --top $(TOP) --report $(CHECKS)/slvt_share.rpt
+	@cat $(CHECKS)/slvt_share.rpt
+
+check-scan-shift:
+	@mkdir -p $(CHECKS)
+	@test -n "$(SCAN_NETLIST)" || { echo "scan shift check could not run: no stitched netlist under $(BUILD) (or name one with SCAN_NETLIST=)"; exit 1; }
+	python3 scripts/check_scan_shift.py $(SCAN_NETLIST) --top $(TOP) --work $(CHECKS)/scan_shift --report $(CHECKS)/scan_shift.rpt \
+	  --simulate "$(SIMULATE)" --cells $(CELL_MODELS) --macro-model models/fakeram7_128x64.sv \
+	  || { cat $(CHECKS)/scan_shift.rpt; exit 1; }
+	@cat $(CHECKS)/scan_shift.rpt
+
+check-xreset:
+	python3 scripts/run_xreset.py --work $(CHECKS)/xreset --simulate "$(SIMULATE)"
+
+# each check on its bad inputs in tests/cases: it must fail, and for the reason named
+CASES := $(CHECKS)/cases
+CLOCK_CASE := tests/cases/clock_tree
+
+define expect_failure
+	@$(3) > $(CASES)/$(1).log 2>&1 && { echo "$(1): passed on a bad input"; exit 1; } || true
+	@grep -q "$(2)" $(CASES)/$(1).log || { echo "$(1): failed, but not for the expected reason:"; tail -n 5 $(CASES)/$(1).log; exit 1; }
+	@echo "$(1): $$(grep -m 1 "$(2)" $(CASES)/$(1).log)"
+endef
+
+check-scripts-fail:
+	@rm -rf $(CASES)
+	@mkdir -p $(CASES)/clock_tree $(CASES)/xreset
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	  CHECK_DB=$(CLOCK_CASE)/clock_case.def CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(CLOCK_CASE)/$$mode.sdc \
+	    CHECK_TABLE=$(CASES)/clock_tree/$${mode}_$$corner.tsv CHECK_WIRES=$(CASES)/clock_tree/wires.tsv \
+	    $(LAYOUT) scripts/measure_clocks.tcl > $(CASES)/clock_tree/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(CASES)/clock_tree/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(call expect_failure,clock_skew,skew.*over 80,python3 scripts/check_clocks.py --database $(CLOCK_CASE)/clock_case.def --report $(CASES)/clock_skew.rpt skew $(CASES)/clock_tree/func_SS.tsv $(CASES)/clock_tree/func_FF.tsv)
+	$(call expect_failure,clock_slew,slews over 60 ps,python3 scripts/check_clocks.py --database $(CLOCK_CASE)/clock_case.def --report $(CASES)/clock_slew.rpt slew $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CASES)/clock_tree/$(mode)_$(corner).tsv)))
+	$(call expect_failure,clock_wire,lies below M5,python3 scripts/check_clocks.py --database $(CLOCK_CASE)/clock_case.def --report $(CASES)/clock_wire.rpt wire $(CASES)/clock_tree/wires.tsv)
+	$(call expect_failure,clock_table,ends early,python3 scripts/check_clocks.py --database $(CLOCK_CASE)/clock_case.def --report $(CASES)/clock_table.rpt slew $(CLOCK_CASE)/truncated_table.tsv)
+	@DEF_FILE=$(CLOCK_CASE)/clock_case.def DB_FILE=$(CASES)/clock_tree/clock_case.odb $(LAYOUT) scripts/def_to_db.tcl > $(CASES)/clock_tree/odb.log 2>&1
+	$(call expect_failure,floorplan,FAIL the die is not an L,(PLACED_DB=$(CASES)/clock_tree/clock_case.odb CHECK_REPORT=$(CASES)/floorplan.rpt $(LAYOUT) scripts/check_floorplan.tcl; status=$$?; cat $(CASES)/floorplan.rpt; exit $$status))
+	$(call expect_failure,slvt_share,SLVT share check failed,python3 scripts/check_slvt_share.py tests/cases/slvt_share/slvt_heavy.v --report $(CASES)/slvt_share.rpt)
+	$(call expect_failure,slvt_netlist,could not run,python3 scripts/check_slvt_share.py tests/cases/slvt_share/missing_comma.v --report $(CASES)/slvt_netlist.rpt)
+	$(call expect_failure,scan_shift,scan shift check failed: chain 3,python3 scripts/check_scan_shift.py tests/cases/scan_shift/scan_case_gate_off.v --top scan_case --work $(CASES)/scan_shift --report $(CASES)/scan_shift.rpt --simulate "$(SIMULATE)" --cells $(CELL_MODELS) --macro-model models/fakeram7_128x64.sv)
+	@cp -r rtl $(CASES)/xreset/
+	@patch -s -d $(CASES)/xreset -p1 --fuzz=0 < tests/cases/xreset/lvl_valid_without_reset.patch
+	$(call expect_failure,xreset,XRESET FAIL,python3 scripts/run_xreset.py --rtl-root $(CASES)/xreset --work $(CASES)/xreset/work --simulate "$(SIMULATE)")
+	@echo "every check failed on its bad input"

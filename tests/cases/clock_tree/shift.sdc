@@ -1,0 +1,3 @@
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+source grade/long_life.tcl
