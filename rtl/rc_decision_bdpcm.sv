@@ -1,227 +1,143 @@
 module rc_decision_bdpcm #(
   parameter int LANE = rc_pkg::LANE_HOR
 ) (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  scan_en,
-  input  logic                  hold,
-  input  logic                  sample_active,
-  input  logic                  sample_sign,
-  input  logic [10:0]           sample_magnitude,
-  input  logic [21:0]           sample_dist0,
-  input  logic [21:0]           sample_dist1,
-  input  logic [4:0]            sample_step,
-  input  logic                  sample_cols,
-  input  logic                  sample_half,
+  input  logic                                                  clk,
+  input  logic                                                  reset,
+  input  logic                                                  scan_en,
+  input  logic                                                  hold,
+  input  logic                                                  sample_active,
+  input  rc_pkg::sample_t                                       sample,
+  input  rc_pkg::table_t [1:0]                                  tables,
 
-  input  logic signed [1:0][5:0][1:0][rc_lane_pkg::CONSTANT_WIDTH-1:0] significance,
-  input  logic signed [1:0][rc_lane_pkg::CONSTANT_WIDTH-1:0]           first_growth,
-  input  logic signed [1:0][rc_lane_pkg::CONSTANT_WIDTH-1:0]           parity_growth,
-  input  logic signed [1:0][rc_lane_pkg::CONSTANT_WIDTH-1:0]           third_growth,
-  input  logic signed [1:0][rc_lane_pkg::BYPASS_STEPS-1:0][rc_lane_pkg::CONSTANT_WIDTH-1:0] bypass_growth,
+  input  rc_lane_pkg::part_t   [1:0][2:0]                       part,
+  input  rc_lane_pkg::first_t  [1:0]                            first,
+  input  rc_lane_pkg::parity_t [1:0]                            parity,
+  input  rc_lane_pkg::third_t  [1:0]                            third,
+  input  rc_lane_pkg::step_t   [1:0][rc_lane_pkg::BYPASS_STEPS-1:0] bypass,
 
   // unit k - 1 (unit k - 2 for the older choice), or the neighbour line
-  input  logic [rc_lane_pkg::BDPCM_CANDIDATE_WIDTH-1:0] across_candidates,
-  input  logic [7:0]                                    across_flags,
-  input  logic                                          across_decision,
-  input  logic                                          older_across_decision,
-  input  logic [rc_lane_pkg::LEVEL_WIDTH-1:0]           across_level,
-  input  logic [1:0]                                    across_coded,
+  input  logic [rc_lane_pkg::CANDIDATE_WIDTH-1:0]               across_candidates,
+  input  logic [7:0]                                            across_flags,
+  input  logic                                                  across_decision,
+  input  logic                                                  older_across_decision,
+  input  rc_lane_pkg::level_t                                   across_level,
+  input  logic [1:0]                                            across_coded,
 
-  output logic [rc_lane_pkg::BDPCM_CANDIDATE_WIDTH-1:0] candidates,
-  output logic [7:0]                                    flags,
-  output logic                                          decision,
-  output logic [rc_lane_pkg::LEVEL_WIDTH-1:0]           level,
-  output logic [1:0]                                    coded,
+  output logic [rc_lane_pkg::CANDIDATE_WIDTH-1:0]               candidates,
+  output logic [7:0]                                            flags,
+  output logic                                                  decision,
+  output rc_lane_pkg::level_t                                   level,
+  output logic [1:0]                                            coded,
 
-  output logic                                          input_active,
-  output logic [21:0]                                   input_dist0,
-  output logic                                          post_active,
-  output logic signed [rc_lane_pkg::DELTA_WIDTH-1:0]    distortion_delta,
-  output logic [1:0]                                    decided_coded_flags,
-  output logic                                          described_active,
-  output logic [rc_lane_pkg::CODED_WIDTH-1:0]           word_value,
-  output logic [rc_lane_pkg::DESCRIPTOR_WIDTH-1:0]      descriptor
+  // the decided stage as it loads, for the neighbour line
+  output logic                                                  post_active,
+  output logic                                                  post_step0,
+  output rc_lane_pkg::level_t                                   next_level,
+  output logic [1:0]                                            next_flags,
+
+  output rc_lane_pkg::delta_t                                   distortion_step,
+  output logic                                                  described_active,
+  output rc_lane_pkg::coded_t                                   word_value,
+  output logic [rc_lane_pkg::DESCRIPTOR_WIDTH-1:0]              descriptor
 );
 
   import rc_lane_pkg::*;
 
-  typedef logic signed [CONSTANT_WIDTH-1:0] cost_t;
-  typedef logic signed [DELTA_WIDTH-1:0] delta_t;
-  typedef logic signed [LEVEL_WIDTH-1:0] level_t;
-  typedef logic signed [CODED_WIDTH-1:0] coded_t;
-
-  logic        input_clock;
-  logic [7:1]  stage_clock;
-  logic        input_sign;
-  logic [10:0] input_magnitude;
-  delta_t      stage3_delta;
-  delta_t      stage4_delta;
-  logic        stage2_step0;
-  logic        stage3_step0;
-  logic        post_step0;
-  logic        decided_step0;
-  logic        stage2_along;
-  logic        stage4_along;
-  logic        post_along;
-  logic        stage3_half;
-  logic        stage4_half;
-  logic        stage2_sign;
-  logic        stage3_sign;
-  logic        stage4_sign;
-  logic        post_sign;
-  logic [3:0]  stage5_bits;
+  logic [7:1] stage_clock;
+  logic [7:1] active;
+  delta_t     stage2_delta;
+  delta_t     stage3_delta;
+  logic [3:0] stage4_bits;
 
   rc_decision_pipe u_pipe (
-    .clk              (clk),
-    .reset            (reset),
-    .scan_en          (scan_en),
-    .hold             (hold),
-    .sample_active    (sample_active),
-    .sample_sign      (sample_sign),
-    .sample_magnitude (sample_magnitude),
-    .sample_dist0     (sample_dist0),
-    .sample_dist1     (sample_dist1),
-    .sample_step      (sample_step),
-    .sample_half      (sample_half),
-    .choice_bits      (stage5_bits),
-    .across_decision  (across_decision),
-    .input_clock      (input_clock),
-    .stage_clock      (stage_clock),
-    .input_active     (input_active),
-    .input_dist0      (input_dist0),
-    .input_sign       (input_sign),
-    .input_magnitude  (input_magnitude),
-    .post_active      (post_active),
-    .described_active (described_active),
-    .stage3_delta     (stage3_delta),
-    .stage4_delta     (stage4_delta),
-    .stage2_step0     (stage2_step0),
-    .stage3_step0     (stage3_step0),
-    .post_step0       (post_step0),
-    .decided_step0    (decided_step0),
-    .stage2_half      (),
-    .stage3_half      (stage3_half),
-    .stage4_half      (stage4_half),
-    .stage2_sign      (stage2_sign),
-    .stage3_sign      (stage3_sign),
-    .stage4_sign      (stage4_sign),
-    .post_sign        (post_sign),
-    .decision         (decision),
-    .distortion_delta (distortion_delta)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .hold            (hold),
+    .sample_active   (sample_active),
+    .sample_dist0    (sample.dist0),
+    .sample_dist1    (sample.dist1),
+    .choice_bits     (stage4_bits),
+    .across_decision (across_decision),
+    .stage_clock     (stage_clock),
+    .active          (active),
+    .stage2_delta    (stage2_delta),
+    .stage3_delta    (stage3_delta),
+    .decision        (decision),
+    .distortion_step (distortion_step)
   );
 
-  // differences along the stripe or across it
-  logic input_cols;
-  logic stage3_along;
-  logic stage5_along;
+  assign post_active = active[5];
+  assign described_active = active[7];
 
-  always_ff @(posedge input_clock) begin
-    if (reset) begin
-      input_cols <= 1'b0;
-    end else begin
-      input_cols <= sample_cols;
-    end
-  end
-
-  always_ff @(posedge stage_clock[1]) begin
-    if (reset) begin
-      stage2_along <= 1'b0;
-    end else begin
-      stage2_along <= (LANE == rc_pkg::LANE_HOR) ? ~input_cols : input_cols;
-    end
-  end
-
-  always_ff @(posedge stage_clock[2]) begin
-    if (reset) begin
-      stage3_along <= 1'b0;
-    end else begin
-      stage3_along <= stage2_along;
-    end
-  end
-
-  always_ff @(posedge stage_clock[3]) begin
-    if (reset) begin
-      stage4_along <= 1'b0;
-    end else begin
-      stage4_along <= stage3_along;
-    end
-  end
-
-  always_ff @(posedge stage_clock[4]) begin
-    if (reset) begin
-      stage5_along <= 1'b0;
-    end else begin
-      stage5_along <= stage4_along;
-    end
-  end
-
-  always_ff @(posedge stage_clock[5]) begin
-    if (reset) begin
-      post_along <= 1'b0;
-    end else begin
-      post_along <= stage5_along;
-    end
-  end
-
-  // stage 2: candidate levels
-  level_t stage2_level0;
-  level_t stage2_level1;
+  // input stage: the rounded-down candidate level
+  level_t input_level0;
+  logic   input_sign;
+  logic   input_step0;
+  logic   input_half;
+  logic   input_along;
   level_t magnitude0;
-  level_t magnitude1;
 
-  assign magnitude0 = level_t'({2'b00, input_magnitude});
-  assign magnitude1 = magnitude0 + level_t'(1);
+  assign magnitude0 = level_t'({1'b0, sample.mag});
 
   always_ff @(posedge stage_clock[1]) begin
     if (reset) begin
-      stage2_level0 <= '0;
-      stage2_level1 <= '0;
+      input_level0 <= '0;
+      input_sign <= 1'b0;
+      input_step0 <= 1'b0;
+      input_half <= 1'b0;
+      input_along <= 1'b0;
     end else begin
-      stage2_level0 <= input_sign ? -magnitude0 : magnitude0;
-      stage2_level1 <= input_sign ? -magnitude1 : magnitude1;
+      input_level0 <= sample.sign ? -magnitude0 : magnitude0;
+      input_sign <= sample.sign;
+      input_step0 <= sample.step == '0;
+      input_half <= sample.half;
+      input_along <= (LANE == rc_pkg::LANE_HOR) ? ~sample.cols : sample.cols;
     end
   end
 
-  // stage 3: own coded value against each choice of the neighbour it is
+  // stage 2: own coded value against each choice of the neighbour it is
   // differenced with, and the growth class of the step between candidates
-  level_t          stage3_level0;
-  level_t          stage3_level1;
-  logic [1:0]      stage3_zero0;
-  logic [1:0]      stage3_zero1;
-  logic [1:0]      stage3_negative;
-  logic [1:0]      stage3_invert;
-  logic [1:0][2:0] stage3_class;
-  logic [1:0][4:0] stage3_step;
+  level_t          stage2_level0;
+  logic [1:0]      stage2_negative;
+  logic [1:0]      stage2_zero0;
+  logic [1:0]      stage2_zero1;
+  logic [1:0][2:0] stage2_class;
+  logic [1:0]      stage2_step_valid;
+  logic [3:0]      stage2_bypass_index;
+  logic            stage2_sign;
+  logic            stage2_step0;
+  logic            stage2_half;
+  logic            stage2_along;
 
-  logic [BDPCM_CANDIDATE_WIDTH-1:0] previous_view;
-  logic [BDPCM_CANDIDATE_WIDTH-1:0] reference_view;
-  logic [1:0]      zero0;
-  logic [1:0]      zero1;
-  logic [1:0]      negative;
-  logic [1:0]      invert;
-  logic [1:0][2:0] class_bits;
-  logic [1:0][4:0] step_bits;
+  logic [CANDIDATE_WIDTH-1:0] previous_view;
+  logic [CANDIDATE_WIDTH-1:0] reference_view;
+  level_t                     reference_base;
+  coded_t                     reference_step;
+  coded_t                     zero1_difference;
+  logic [1:0]                 negative;
+  logic [1:0]                 zero0;
+  logic [1:0]                 zero1;
+  logic [1:0][2:0]            class_bits;
+  logic [1:0][4:0]            step_bits;
 
-  assign previous_view = stage2_step0 ? '0 : {stage3_level1, stage3_level0};
-  assign reference_view = stage2_along ? previous_view : across_candidates;
+  assign previous_view = input_step0 ? '0 : {1'b1, stage2_sign, stage2_level0};
+  assign reference_view = input_along ? previous_view : across_candidates;
+  assign reference_base = reference_view[LEVEL_WIDTH-1:0];
+  assign reference_step = reference_view[LEVEL_WIDTH+1] ? (reference_view[LEVEL_WIDTH] ? -coded_t'(1) : coded_t'(1)) : '0;
+  assign zero1_difference = input_sign ? coded_t'(1) : -coded_t'(1);
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      level_t                     reference;
-      coded_t                     difference;
-      logic [MAGNITUDE_WIDTH-1:0] reverse;
-      logic [MAGNITUDE_WIDTH-1:0] size;
-      logic                       away;
-      reference = reference_view[LEVEL_WIDTH * x +: LEVEL_WIDTH];
-      difference = coded_t'(stage2_level0) - coded_t'(reference);
-      reverse = MAGNITUDE_WIDTH'(coded_t'(reference) - coded_t'(stage2_level0));
+      coded_t                difference;
+      logic [SIZE_WIDTH-1:0] size;
+      logic                  away;
+      difference = coded_t'(input_level0) - coded_t'(reference_base) - (x == 1 ? reference_step : '0);
       negative[x] = difference[CODED_WIDTH-1];
-      size = negative[x] ? reverse : difference[MAGNITUDE_WIDTH-1:0];
-      zero0[x] = stage2_level0 == reference;
-      zero1[x] = stage2_level1 == reference;
-      away = negative[x] == stage2_sign;
-      invert[x] = ~away;
+      size = negative[x] ? SIZE_WIDTH'(-difference) : SIZE_WIDTH'(difference);
+      zero0[x] = difference == '0;
+      zero1[x] = difference == zero1_difference;
+      away = negative[x] == input_sign;
       class_bits[x] = away ? growth_class(size, 2'sd0) : growth_class(size, -2'sd1);
       step_bits[x] = away ? bypass_step(size, 2'd1) : bypass_step(size, 2'd0);
     end
@@ -229,203 +145,259 @@ module rc_decision_bdpcm #(
 
   always_ff @(posedge stage_clock[2]) begin
     if (reset) begin
-      stage3_level0 <= '0;
-      stage3_level1 <= '0;
-      stage3_zero0 <= '0;
-      stage3_zero1 <= '0;
-      stage3_negative <= '0;
-      stage3_invert <= '0;
-      stage3_class <= '0;
-      stage3_step <= '0;
+      stage2_level0 <= '0;
+      stage2_negative <= '0;
+      stage2_zero0 <= '0;
+      stage2_zero1 <= '0;
+      stage2_class <= '0;
+      stage2_step_valid <= '0;
+      stage2_bypass_index <= '0;
+      stage2_sign <= 1'b0;
+      stage2_step0 <= 1'b0;
+      stage2_half <= 1'b0;
+      stage2_along <= 1'b0;
     end else begin
-      stage3_level0 <= stage2_level0;
-      stage3_level1 <= stage2_level1;
-      stage3_zero0 <= zero0;
-      stage3_zero1 <= zero1;
-      stage3_negative <= negative;
-      stage3_invert <= invert;
-      stage3_class <= class_bits;
-      stage3_step <= step_bits;
+      stage2_level0 <= input_level0;
+      stage2_negative <= negative;
+      stage2_zero0 <= zero0;
+      stage2_zero1 <= zero1;
+      stage2_class <= class_bits;
+      stage2_step_valid <= {step_bits[1][4], step_bits[0][4]};
+      stage2_bypass_index <= step_bits[0][4] ? step_bits[0][3:0] : step_bits[1][3:0];
+      stage2_sign <= input_sign;
+      stage2_step0 <= input_step0;
+      stage2_half <= input_half;
+      stage2_along <= input_along;
     end
   end
 
-  assign candidates = {stage3_level1, stage3_level0};
+  assign candidates = {1'b1, stage2_sign, stage2_level0};
 
-  // stage 4: compares where both candidates are nonzero, and the
-  // neighbours' coded value flags {negative, nonzero} by choice
-  logic [7:0] stage4_flags;
-  logic [7:0] stage4_previous_flags;
-  logic [7:0] stage4_across_flags;
-  logic [1:0] stage4_growth_bits;
-  logic [1:0] stage4_zero0;
-  logic [1:0] stage4_zero1;
-  level_t     stage4_level0;
+  // stage 3: compares where both candidates are nonzero, and the coded
+  // value flags {negative, nonzero} by choice
+  logic [7:0] stage3_flags;
+  logic [7:0] stage3_previous_flags;
+  logic [7:0] stage3_across_flags;
+  logic [1:0] stage3_growth;
+  logic [1:0] stage3_zero0;
+  logic [1:0] stage3_zero1;
+  logic       stage3_sign;
+  logic       stage3_step0;
+  logic       stage3_half;
+  logic       stage3_along;
+  level_t     stage3_level0;
+
   logic [7:0] own_flags;
   logic [1:0] growth_bits;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      own_flags[2 * x +: 2] = {stage3_negative[x], ~stage3_zero0[x]};
-      own_flags[4 + 2 * x +: 2] = {stage3_zero0[x] ? stage3_sign : stage3_negative[x], ~stage3_zero1[x]};
+      own_flags[2 * x +: 2] = {stage2_negative[x], ~stage2_zero0[x]};
+      own_flags[4 + 2 * x +: 2] = {stage2_zero0[x] ? stage2_sign : stage2_negative[x], ~stage2_zero1[x]};
     end
   end
 
-  // One bypass step lookup serves both magnitudes. They differ by at most
-  // two, and the step points are at least four apart.
-  cost_t      bypass_step_value;
-  logic [3:0] bypass_step_index;
+  // The magnitudes of the two choices differ by at most two and the
+  // bypass steps are at least four apart, so one lookup serves both.
+  step_t bypass_value;
 
-  assign bypass_step_index = stage3_step[0][4] ? stage3_step[0][3:0] : stage3_step[1][3:0];
   always_comb begin
-    bypass_step_value = '0;
+    bypass_value = '0;
     for (int k = 0; k < BYPASS_STEPS; k++) begin
-      if (bypass_step_index == 4'(k)) begin
-        bypass_step_value = bypass_growth[stage3_half][k];
+      if (stage2_bypass_index == 4'(k)) begin
+        bypass_value = bypass[stage2_half][k];
       end
     end
   end
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      cost_t value;
-      cost_t step_value;
-      if (stage3_class[x][2]) begin
-        value = first_growth[stage3_half];
-      end else if (stage3_class[x][1]) begin
-        value = third_growth[stage3_half];
+      compare_t value;
+      compare_t step_value;
+      logic     invert;
+      invert = stage2_negative[x] ^ stage2_sign;
+      if (stage2_class[x][2]) begin
+        value = compare_t'(first[stage2_half]);
+      end else if (stage2_class[x][1]) begin
+        value = compare_t'(third[stage2_half]);
       end else begin
-        value = parity_growth[stage3_half];
+        value = compare_t'(parity[stage2_half]);
       end
-      step_value = stage3_step[x][4] ? bypass_step_value : '0;
-      growth_bits[x] = below_zero(stage3_delta, value, stage3_invert[x] ^ stage3_class[x][0],
-                                  step_value, stage3_invert[x]);
+      step_value = stage2_step_valid[x] ? compare_t'({1'b0, bypass_value}) : '0;
+      growth_bits[x] = below_zero(compare_t'(stage2_delta), value, invert ^ stage2_class[x][0],
+                                  step_value, invert, '0, 1'b0);
     end
   end
 
   always_ff @(posedge stage_clock[3]) begin
     if (reset) begin
-      stage4_flags <= '0;
-      stage4_previous_flags <= '0;
-      stage4_across_flags <= '0;
-      stage4_growth_bits <= '0;
-      stage4_zero0 <= '0;
-      stage4_zero1 <= '0;
-      stage4_level0 <= '0;
+      stage3_flags <= '0;
+      stage3_previous_flags <= '0;
+      stage3_across_flags <= '0;
+      stage3_growth <= '0;
+      stage3_zero0 <= '0;
+      stage3_zero1 <= '0;
+      stage3_sign <= 1'b0;
+      stage3_step0 <= 1'b0;
+      stage3_half <= 1'b0;
+      stage3_along <= 1'b0;
+      stage3_level0 <= '0;
     end else begin
-      stage4_flags <= own_flags;
-      stage4_previous_flags <= stage3_step0 ? '0 : stage4_flags;
-      stage4_across_flags <= across_flags;
-      stage4_growth_bits <= growth_bits;
-      stage4_zero0 <= stage3_zero0;
-      stage4_zero1 <= stage3_zero1;
-      stage4_level0 <= stage3_level0;
+      stage3_flags <= own_flags;
+      stage3_previous_flags <= stage2_step0 ? '0 : stage3_flags;
+      stage3_across_flags <= across_flags;
+      stage3_growth <= growth_bits;
+      stage3_zero0 <= stage2_zero0;
+      stage3_zero1 <= stage2_zero1;
+      stage3_sign <= stage2_sign;
+      stage3_step0 <= stage2_step0;
+      stage3_half <= stage2_half;
+      stage3_along <= stage2_along;
+      stage3_level0 <= stage2_level0;
     end
   end
 
-  assign flags = stage4_flags;
+  assign flags = stage3_flags;
 
-  // stage 5: older choices pick the neighbours' coded values, then compares
-  // where a candidate is zero
-  logic [3:0] bits;
-  level_t     stage5_level0;
-  logic       previous_older;
-  logic       across_older;
+  // stage 4: older choices pick the neighbours' coded values, then compares
+  // where a candidate is zero. The compares are indexed by the choice of the
+  // neighbour that the unit is differenced with, which fixes their sign cost.
+  logic [3:0]      bits;
+  logic            previous_older;
+  logic            across_older;
+  part_t [2:0]     part_half;
+  logic [1:0][2:0][rc_pkg::SCALED_COST_WIDTH-1:0] sign_own;
 
-  assign previous_older = stage4_along ? decision : across_decision;
-  assign across_older = stage4_along ? across_decision : older_across_decision;
+  assign previous_older = stage3_along ? decision : across_decision;
+  assign across_older = stage3_along ? across_decision : older_across_decision;
+  assign part_half = part[stage3_half];
+
+  for (genvar own = 0; own < 2; own++) begin : g_sign_own
+    logic sign_bit;
+    assign sign_bit = stage3_zero0[own] ? stage3_sign : ~stage3_sign;
+    for (genvar s = 0; s < 3; s++) begin : g_context
+      assign sign_own[own][s] = tables[stage3_half].scaled[rc_pkg::CTX_SIGN_BDPCM + s][sign_bit];
+    end
+  end
 
   always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      for (int k = 0; k < 2; k++) begin
+    for (int own = 0; own < 2; own++) begin
+      for (int other = 0; other < 2; other++) begin
+        logic       j;
+        logic       k;
         logic [1:0] previous_flag;
         logic [1:0] across_flag;
         logic [2:0] pair;
-        logic       own;
-        logic       sign_bit;
         logic       zero_bit;
-        previous_flag = stage4_previous_flags[2 * (2 * j + int'(previous_older)) +: 2];
-        across_flag = stage4_across_flags[2 * (2 * k + int'(across_older)) +: 2];
+        j = stage3_along ? 1'(own) : 1'(other);
+        k = stage3_along ? 1'(other) : 1'(own);
+        previous_flag = stage3_previous_flags[2 * (2 * int'(j) + int'(previous_older)) +: 2];
+        across_flag = stage3_across_flags[2 * (2 * int'(k) + int'(across_older)) +: 2];
         pair = context_pair(previous_flag[0], previous_flag[1], across_flag[0], across_flag[1]);
-        own = stage4_along ? 1'(j) : 1'(k);
-        sign_bit = stage4_zero0[own] ? stage4_sign : ~stage4_sign;
-        zero_bit = below_zero(stage4_delta, significance[stage4_half][pair][sign_bit], stage4_zero1[own], '0, 1'b0);
-        bits[2 * j + k] = (stage4_zero0[own] | stage4_zero1[own]) ? zero_bit : stage4_growth_bits[own];
+        zero_bit = below_zero(compare_t'(stage3_delta), compare_t'(part_half[pair_nsig(pair)]), stage3_zero1[own],
+                              compare_t'({1'b0, sign_own[own][pair_sign(pair)]}), stage3_zero1[own],
+                              '0, 1'b0);
+        bits[2 * int'(j) + int'(k)] = (stage3_zero0[own] | stage3_zero1[own]) ? zero_bit : stage3_growth[own];
       end
     end
   end
 
+  logic            stage4_sign;
+  logic            stage4_step0;
+  logic            stage4_along;
+  level_t          stage4_level0;
+
   always_ff @(posedge stage_clock[4]) begin
     if (reset) begin
-      stage5_bits <= '0;
-      stage5_level0 <= '0;
+      stage4_bits <= '0;
+      stage4_sign <= 1'b0;
+      stage4_step0 <= 1'b0;
+      stage4_along <= 1'b0;
+      stage4_level0 <= '0;
     end else begin
-      stage5_bits <= bits;
-      stage5_level0 <= stage4_level0;
+      stage4_bits <= bits;
+      stage4_sign <= stage3_sign;
+      stage4_step0 <= stage3_step0;
+      stage4_along <= stage3_along;
+      stage4_level0 <= stage3_level0;
     end
   end
 
-  // after the decision: level and coded value
-  level_t post_level0;
-  level_t decided_level;
-  coded_t decided_coded;
-  level_t reference_level;
-  level_t level_step;
+  // decision stage
+  logic       post_sign;
+  logic       post_along;
+  level_t     post_level0;
 
   always_ff @(posedge stage_clock[5]) begin
     if (reset) begin
+      post_sign <= 1'b0;
+      post_step0 <= 1'b0;
+      post_along <= 1'b0;
       post_level0 <= '0;
     end else begin
-      post_level0 <= stage5_level0;
+      post_sign <= stage4_sign;
+      post_step0 <= stage4_step0;
+      post_along <= stage4_along;
+      post_level0 <= stage4_level0;
     end
   end
 
-  assign reference_level = post_along ? (post_step0 ? '0 : decided_level) : across_level;
+  // decided stage: level and coded value
+  level_t     decided_level;
+  coded_t     decided_coded;
+  logic       decided_step0;
+  level_t     reference_level;
+  level_t     level_step;
+  coded_t     next_coded;
+
   assign level_step = decision ? (post_sign ? -level_t'(1) : level_t'(1)) : '0;
+  assign reference_level = post_along ? (post_step0 ? '0 : decided_level) : across_level;
+  assign next_level = post_level0 + level_step;
+  assign next_coded = coded_t'(post_level0) - coded_t'(reference_level) + coded_t'(level_step);
+  assign next_flags = {next_coded[CODED_WIDTH-1], next_coded != '0};
 
   always_ff @(posedge stage_clock[6]) begin
     if (reset) begin
       decided_level <= '0;
       decided_coded <= '0;
+      decided_step0 <= 1'b0;
     end else begin
-      decided_level <= post_level0 + level_step;
-      decided_coded <= coded_t'(post_level0) - coded_t'(reference_level) + coded_t'(level_step);
+      decided_level <= next_level;
+      decided_coded <= next_coded;
+      decided_step0 <= post_step0;
     end
   end
 
   assign level = decided_level;
-  assign decided_coded_flags = {decided_coded[CODED_WIDTH-1], decided_coded != '0};
 
   // contexts and bins of the coded value
-  logic [1:0] previous_coded;
-  logic [1:0] described_view;
-  coded_t     described_word;
-  logic [DESCRIPTOR_WIDTH-1:0] described_descriptor;
+  logic [1:0]                  described_view;
+  logic [1:0]                  previous_coded;
   logic [DESCRIPTOR_WIDTH-1:0] chosen_bins;
 
   assign previous_coded = decided_step0 ? '0 : described_view;
 
   always_comb begin
-    logic [MAGNITUDE_WIDTH-1:0] size;
-    size = decided_coded[CODED_WIDTH-1] ? MAGNITUDE_WIDTH'(-decided_coded) : decided_coded[MAGNITUDE_WIDTH-1:0];
+    logic [SIZE_WIDTH-1:0] size;
+    logic                  negative_coded;
+    negative_coded = decided_coded[CODED_WIDTH-1];
+    size = negative_coded ? SIZE_WIDTH'(-decided_coded) : SIZE_WIDTH'(decided_coded);
     chosen_bins = {context_pair(previous_coded[0], previous_coded[1], across_coded[0], across_coded[1]),
-                   decided_coded_flags[0], decided_coded_flags[1], size > 13'd1, size[0], size > 13'd3,
-                   bypass_class(size, 2'd0)};
+                   size != '0, negative_coded, size > 12'd1, size[0], size > 12'd3, bypass_class(size, 2'd0)};
   end
 
   always_ff @(posedge stage_clock[7]) begin
     if (reset) begin
       described_view <= '0;
-      described_word <= '0;
-      described_descriptor <= '0;
+      word_value <= '0;
+      descriptor <= '0;
     end else begin
-      described_view <= decided_coded_flags;
-      described_word <= decided_coded;
-      described_descriptor <= chosen_bins;
+      described_view <= {decided_coded[CODED_WIDTH-1], decided_coded != '0};
+      word_value <= decided_coded;
+      descriptor <= chosen_bins;
     end
   end
 
   assign coded = described_view;
-  assign word_value = described_word;
-  assign descriptor = described_descriptor;
 
 endmodule

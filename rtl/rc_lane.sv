@@ -21,262 +21,228 @@ module rc_lane #(
   import rc_lane_pkg::*;
 
   localparam int S = rc_pkg::SAMPLES_PER_CYCLE;
-  localparam int TAPS = SUM_TAPS + WORD_DELAY - 1;
+  localparam bit TS = LANE == rc_pkg::LANE_TS;
+
+  // Unit 0's column is aligned with the last unit at tap S + 5 and its sums
+  // load at tap S + 6. A word of eight lines leaves five cycles after the
+  // aligned stage and a word of two steps of four lines four, so that the
+  // sums of a block lead the next block's first word by at least four cycles
+  // and never come ahead of the block's own first word.
+  localparam int ALIGNED_TAP = S + 5;
+  localparam int SUM_TAP = S + 6;
+  localparam int PAIR_DELAY = 4;
+  localparam int WORD_DELAY = (S == 4) ? PAIR_DELAY : 5;
+  localparam int TAPS = ALIGNED_TAP + WORD_DELAY;
+  localparam int WORD_WIDTH = TS ? LEVEL_WIDTH : CODED_WIDTH;
 
   // column token of unit 0, from its input stage to the word register
-  logic [TAPS-1:0] token_valid;
-  logic [TAPS-1:0] token_enabled;
-  logic [TAPS-1:0] token_first;
-  logic [TAPS-1:0] token_last;
-  logic [TAPS-1:0] token_lines4;
-  logic [TAPS-1:0] token_odd;
-  logic [SUM_TAPS-1:0] token_half;
-  logic token_clock;
+  logic                 column_now;
+  logic [TAPS-1:0]      column;
+  logic [TAPS-1:0]      token_last;
+  logic [TAPS-1:0]      token_first;
+  logic [ALIGNED_TAP:0] token_half;
+  logic                 token_clock;
+
+  assign column_now = samples[0].valid & samples[0].lane_en[LANE];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      token_valid <= '0;
+      column <= '0;
+      token_last <= '0;
     end else if (!hold) begin
-      token_valid <= {token_valid[TAPS-2:0], samples[0].valid};
+      column <= {column[TAPS-2:0], column_now};
+      token_last <= {token_last[TAPS-2:0], samples[0].valid & samples[0].block_end};
     end
   end
 
   rc_clock_gate u_token_gate (
     .clk         (clk),
-    .enable      (((samples[0].valid | (|token_valid)) & ~hold) | reset),
+    .enable      (((column_now | (|column[TAPS-2:0])) & ~hold) | reset),
     .test_enable (scan_en),
     .gated_clk   (token_clock)
   );
 
   always_ff @(posedge token_clock) begin
     if (reset) begin
-      token_enabled <= '0;
       token_first <= '0;
-      token_last <= '0;
-      token_lines4 <= '0;
-      token_odd <= '0;
       token_half <= '0;
     end else begin
-      token_enabled <= {token_enabled[TAPS-2:0], samples[0].lane_en[LANE]};
       token_first <= {token_first[TAPS-2:0], samples[0].block_start};
-      token_last <= {token_last[TAPS-2:0], samples[0].block_end};
-      token_lines4 <= {token_lines4[TAPS-2:0], samples[0].lines4};
-      token_odd <= {token_odd[TAPS-2:0], samples[0].step[0]};
-      token_half <= {token_half[SUM_TAPS-2:0], samples[0].half};
+      token_half <= {token_half[ALIGNED_TAP-1:0], samples[0].half};
     end
   end
 
-  logic [TAPS-1:0] column;
+  // steps paired in blocks of four lines, which at S = 4 is every block
+  logic [WORD_DELAY-1:0] column_lines4;
 
-  assign column = token_valid & token_enabled;
+  if (S == 4) begin : g_lines4_all
+    assign column_lines4 = '1;
+  end else begin : g_lines4_token
+    logic [TAPS-1:0] token_lines4;
+    always_ff @(posedge token_clock) begin
+      if (reset) begin
+        token_lines4 <= '0;
+      end else begin
+        token_lines4 <= {token_lines4[TAPS-2:0], samples[0].lines4};
+      end
+    end
+    assign column_lines4 = token_lines4[TAPS-1 -: WORD_DELAY];
+  end
 
   // per-unit results used by the deskew and the sums
-  logic [S-1:0]                         input_active;
-  logic [S-1:0][21:0]                   input_dist0;
-  logic [S-1:0]                         post_active;
-  logic signed [S-1:0][DELTA_WIDTH-1:0] distortion_delta;
-  logic [S-1:0]                         described_active;
-  logic [S-1:0][CODED_WIDTH-1:0]        word_value;
-  logic [S-1:0][DESCRIPTOR_WIDTH-1:0]   descriptor;
-  logic [S-1:0]                         sample_active;
+  logic [S-1:0]                       sample_active;
+  delta_t [S-1:0]                     distortion_step;
+  logic [S-1:0]                       described_active;
+  logic [S-1:0][WORD_WIDTH-1:0]       word_value;
+  logic [S-1:0][DESCRIPTOR_WIDTH-1:0] descriptor;
 
   for (genvar k = 0; k < S; k++) begin : g_active
     assign sample_active[k] = samples[k].valid & samples[k].lane_en[LANE];
   end
 
-  typedef logic signed [CONSTANT_WIDTH-1:0] cost_t;
+  if (TS) begin : g_ts
 
-  if (LANE == rc_pkg::LANE_TS) begin : g_ts
-
-    // cost constants of both table halves
-    cost_t [1:0][5:0][1:0]         significance;
-    cost_t [1:0][2:0]              first_growth;
-    cost_t [1:0]                   parity_growth;
-    cost_t [1:0]                   third_growth;
-    cost_t [1:0]                   gt3_growth;
-    cost_t [1:0][BYPASS_STEPS-1:0] bypass_growth;
+    part_t   [1:0][2:0]              part;
+    first_t  [1:0][2:0]              first;
+    parity_t [1:0]                   parity;
+    third_t  [1:0]                   third;
+    gt3_t    [1:0]                   gt3;
+    step_t   [1:0][BYPASS_STEPS-1:0] bypass;
 
     rc_lane_table #(.LANE(LANE)) u_table (
-      .clk           (clk),
-      .reset         (reset),
-      .scan_en       (scan_en),
-      .hold          (hold),
-      .load          (|input_active),
-      .tables        (tables),
-      .significance  (significance),
-      .first_growth  (first_growth),
-      .parity_growth (parity_growth),
-      .third_growth  (third_growth),
-      .gt3_growth    (gt3_growth),
-      .bypass_growth (bypass_growth)
+      .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .hold    (hold),
+      .load    (|sample_active),
+      .tables  (tables),
+      .part    (part),
+      .first   (first),
+      .parity  (parity),
+      .third   (third),
+      .gt3     (gt3),
+      .bypass  (bypass)
     );
 
     // views of each unit for unit k + 1
-    logic [S-2:0][TS_CANDIDATE_WIDTH-1:0] candidates;
-    logic [S-2:0]                         decision;
-    logic [S-2:0][CODED_VIEW_WIDTH-1:0]   coded;
-    logic [LEVEL_WIDTH-1:0]               last_level;
-    logic [LEVEL_WIDTH-1:0]               line_candidate;
-    logic [CODED_VIEW_WIDTH-1:0]          line_coded;
+    logic [S-1:0][VIEW_WIDTH-1:0] candidates;
+    logic [S-1:0]                 decision;
+    logic [S-1:0]                 post_active;
+    logic [S-1:0]                 post_step0;
+    logic [S-1:0][LEVEL_WIDTH-1:0] next_level;
+    logic [LEVEL_WIDTH-1:0]       line_entry;
 
     for (genvar k = 0; k < S; k++) begin : g_unit
-      logic [TS_CANDIDATE_WIDTH-1:0] across_candidates;
-      logic                          across_decision;
-      logic [CODED_VIEW_WIDTH-1:0]   across_coded;
+      logic [VIEW_WIDTH-1:0] across_candidates;
+      logic                  across_decision;
 
-      // unit 0 takes its across neighbour from the neighbour line, whose
-      // level is decided, so both of its choices are the same
+      // Unit 0 takes its across neighbour from the neighbour line. That level
+      // is decided, so both of its choices are the same.
       if (k == 0) begin : g_from_line
-        assign across_candidates = {line_candidate[LEVEL_WIDTH-1], 1'b0, line_candidate[LEVEL_WIDTH-2:0]};
+        assign across_candidates = {line_entry[LEVEL_WIDTH-1], 1'b0, line_entry[MAG_WIDTH-1:0]};
         assign across_decision = 1'b0;
-        assign across_coded = line_coded;
       end else begin : g_from_unit
         assign across_candidates = candidates[k-1];
         assign across_decision = decision[k-1];
-        assign across_coded = coded[k-1];
       end
 
-      if (k < S - 1) begin : g_inner
-        rc_decision_ts u_unit (
-          .clk               (clk),
-          .reset             (reset),
-          .scan_en           (scan_en),
-          .hold              (hold),
-          .sample_active     (sample_active[k]),
-          .sample_sign       (samples[k].sign),
-          .sample_magnitude  (samples[k].mag),
-          .sample_dist0      (samples[k].dist0),
-          .sample_dist1      (samples[k].dist1),
-          .sample_step       (samples[k].step),
-          .sample_half       (samples[k].half),
-          .tables            (tables),
-          .significance      (significance),
-          .first_growth      (first_growth),
-          .parity_growth     (parity_growth),
-          .third_growth      (third_growth),
-          .gt3_growth        (gt3_growth),
-          .bypass_growth     (bypass_growth),
-          .across_candidates (across_candidates),
-          .across_decision   (across_decision),
-          .across_coded      (across_coded),
-          .candidates        (candidates[k]),
-          .decision          (decision[k]),
-          .level             (),
-          .coded             (coded[k]),
-          .input_active      (input_active[k]),
-          .input_dist0       (input_dist0[k]),
-          .post_active       (post_active[k]),
-          .distortion_delta  (distortion_delta[k]),
-          .described_active  (described_active[k]),
-          .word_value        (word_value[k]),
-          .descriptor        (descriptor[k])
-        );
-      end else begin : g_last
-        rc_decision_ts u_unit (
-          .clk               (clk),
-          .reset             (reset),
-          .scan_en           (scan_en),
-          .hold              (hold),
-          .sample_active     (sample_active[k]),
-          .sample_sign       (samples[k].sign),
-          .sample_magnitude  (samples[k].mag),
-          .sample_dist0      (samples[k].dist0),
-          .sample_dist1      (samples[k].dist1),
-          .sample_step       (samples[k].step),
-          .sample_half       (samples[k].half),
-          .tables            (tables),
-          .significance      (significance),
-          .first_growth      (first_growth),
-          .parity_growth     (parity_growth),
-          .third_growth      (third_growth),
-          .gt3_growth        (gt3_growth),
-          .bypass_growth     (bypass_growth),
-          .across_candidates (across_candidates),
-          .across_decision   (across_decision),
-          .across_coded      (across_coded),
-          .candidates        (),
-          .decision          (),
-          .level             (last_level),
-          .coded             (),
-          .input_active      (input_active[k]),
-          .input_dist0       (input_dist0[k]),
-          .post_active       (post_active[k]),
-          .distortion_delta  (distortion_delta[k]),
-          .described_active  (described_active[k]),
-          .word_value        (word_value[k]),
-          .descriptor        (descriptor[k])
-        );
-      end
+      rc_decision_ts #(.LAST(k == S - 1)) u_unit (
+        .clk               (clk),
+        .reset             (reset),
+        .scan_en           (scan_en),
+        .hold              (hold),
+        .sample_active     (sample_active[k]),
+        .sample            (samples[k]),
+        .tables            (tables),
+        .part              (part),
+        .first             (first),
+        .parity            (parity),
+        .third             (third),
+        .gt3               (gt3),
+        .bypass            (bypass),
+        .across_candidates (across_candidates),
+        .across_decision   (across_decision),
+        .candidates        (candidates[k]),
+        .decision          (decision[k]),
+        .post_active       (post_active[k]),
+        .post_step0        (post_step0[k]),
+        .next_level        (next_level[k]),
+        .distortion_step   (distortion_step[k]),
+        .described_active  (described_active[k]),
+        .word_value        (word_value[k]),
+        .descriptor        (descriptor[k])
+      );
     end
 
     // last line of each stripe, for unit 0 of the next
-    rc_lane_neighbour_line #(.ENTRY_WIDTH(LEVEL_WIDTH), .CODED_LSB(0)) u_neighbour_line (
-      .clk                 (clk),
-      .reset               (reset),
-      .scan_en             (scan_en),
-      .hold                (hold),
-      .read_sample_active  (sample_active[0]),
-      .read_sample_step    (samples[0].step),
-      .read_sample_line    (samples[0].line),
-      .write_sample_active (sample_active[S-1]),
-      .write_sample_step   (samples[S-1].step),
-      .write_entry         (last_level),
-      .candidate_entry     (line_candidate),
-      .flag_entry          (),
-      .level_entry         (),
-      .coded_entry         (line_coded)
+    rc_lane_neighbour_line #(.ENTRY_WIDTH(LEVEL_WIDTH), .FOLLOW(1'b0)) u_neighbour_line (
+      .clk                (clk),
+      .reset              (reset),
+      .scan_en            (scan_en),
+      .hold               (hold),
+      .read_sample_active (sample_active[0]),
+      .read_sample_step   (samples[0].step),
+      .read_sample_start  (samples[0].block_start),
+      .write_active       (post_active[S-1]),
+      .write_step0        (post_step0[S-1]),
+      .write_entry        (next_level[S-1]),
+      .read_entry         (line_entry),
+      .stage2_entry       (),
+      .decided_level      (),
+      .described_flags    ()
     );
 
   end else begin : g_bdpcm
 
-    // cost constants of both table halves
-    cost_t [1:0][5:0][1:0]         significance;
-    cost_t [1:0][0:0]              first_growth;
-    cost_t [1:0]                   parity_growth;
-    cost_t [1:0]                   third_growth;
-    cost_t [1:0][BYPASS_STEPS-1:0] bypass_growth;
+    part_t   [1:0][2:0]              part;
+    first_t  [1:0][0:0]              first;
+    parity_t [1:0]                   parity;
+    third_t  [1:0]                   third;
+    step_t   [1:0][BYPASS_STEPS-1:0] bypass;
 
     rc_lane_table #(.LANE(LANE)) u_table (
-      .clk           (clk),
-      .reset         (reset),
-      .scan_en       (scan_en),
-      .hold          (hold),
-      .load          (|input_active),
-      .tables        (tables),
-      .significance  (significance),
-      .first_growth  (first_growth),
-      .parity_growth (parity_growth),
-      .third_growth  (third_growth),
-      .gt3_growth    (),
-      .bypass_growth (bypass_growth)
+      .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .hold    (hold),
+      .load    (|sample_active),
+      .tables  (tables),
+      .part    (part),
+      .first   (first),
+      .parity  (parity),
+      .third   (third),
+      .gt3     (),
+      .bypass  (bypass)
     );
 
     // views of each unit for units k + 1 and k + 2
-    logic [S-2:0][BDPCM_CANDIDATE_WIDTH-1:0] candidates;
-    logic [S-2:0][7:0]                       flags;
-    logic [S-2:0]                            decision;
-    logic [S-2:0][LEVEL_WIDTH-1:0]           level;
-    logic [S-2:0][1:0]                       coded;
-    logic [LEVEL_WIDTH-1:0]                  last_level;
-    logic [1:0]                              last_flags;
-    logic [LEVEL_WIDTH-1:0]                  line_candidate;
-    logic [1:0]                              line_flag;
-    logic [LEVEL_WIDTH-1:0]                  line_level;
-    logic [1:0]                              line_coded;
+    logic [S-1:0][CANDIDATE_WIDTH-1:0] candidates;
+    logic [S-1:0][7:0]       flags;
+    logic [S-1:0]            decision;
+    level_t [S-1:0]          level;
+    logic [S-1:0][1:0]       coded;
+    logic [S-1:0]            post_active;
+    logic [S-1:0]            post_step0;
+    level_t [S-1:0]          next_level;
+    logic [S-1:0][1:0]       next_flags;
+    logic [LEVEL_WIDTH+1:0]  line_entry;
+    logic [LEVEL_WIDTH+1:0]  line_stage2;
+    level_t                  line_level;
+    logic [1:0]              line_coded;
 
     for (genvar k = 0; k < S; k++) begin : g_unit
-      logic [BDPCM_CANDIDATE_WIDTH-1:0] across_candidates;
-      logic [7:0]                       across_flags;
-      logic                             across_decision;
-      logic                             older_across_decision;
-      logic [LEVEL_WIDTH-1:0]           across_level;
-      logic [1:0]                       across_coded;
+      logic [CANDIDATE_WIDTH-1:0] across_candidates;
+      logic [7:0]                 across_flags;
+      logic                       across_decision;
+      logic                       older_across_decision;
+      level_t                     across_level;
+      logic [1:0]                 across_coded;
 
-      // unit 0 takes its across neighbour from the neighbour line, whose
-      // level is decided, so both of its choices are the same
+      // Unit 0 takes its across neighbour from the neighbour line. That level
+      // is decided, so both of its choices are the same.
       if (k == 0) begin : g_from_line
-        assign across_candidates = {line_candidate, line_candidate};
-        assign across_flags = {4{line_flag}};
+        assign across_candidates = {2'b00, line_entry[LEVEL_WIDTH-1:0]};
+        assign across_flags = {4{line_stage2[LEVEL_WIDTH +: 2]}};
         assign across_decision = 1'b0;
         assign across_level = line_level;
         assign across_coded = line_coded;
@@ -294,103 +260,57 @@ module rc_lane #(
         assign older_across_decision = decision[k-2];
       end
 
-      if (k < S - 1) begin : g_inner
-        rc_decision_bdpcm #(.LANE(LANE)) u_unit (
-          .clk                   (clk),
-          .reset                 (reset),
-          .scan_en               (scan_en),
-          .hold                  (hold),
-          .sample_active         (sample_active[k]),
-          .sample_sign           (samples[k].sign),
-          .sample_magnitude      (samples[k].mag),
-          .sample_dist0          (samples[k].dist0),
-          .sample_dist1          (samples[k].dist1),
-          .sample_step           (samples[k].step),
-          .sample_cols           (samples[k].cols),
-          .sample_half           (samples[k].half),
-          .significance          (significance),
-          .first_growth          (first_growth),
-          .parity_growth         (parity_growth),
-          .third_growth          (third_growth),
-          .bypass_growth         (bypass_growth),
-          .across_candidates     (across_candidates),
-          .across_flags          (across_flags),
-          .across_decision       (across_decision),
-          .older_across_decision (older_across_decision),
-          .across_level          (across_level),
-          .across_coded          (across_coded),
-          .candidates            (candidates[k]),
-          .flags                 (flags[k]),
-          .decision              (decision[k]),
-          .level                 (level[k]),
-          .coded                 (coded[k]),
-          .input_active          (input_active[k]),
-          .input_dist0           (input_dist0[k]),
-          .post_active           (post_active[k]),
-          .distortion_delta      (distortion_delta[k]),
-          .decided_coded_flags   (),
-          .described_active      (described_active[k]),
-          .word_value            (word_value[k]),
-          .descriptor            (descriptor[k])
-        );
-      end else begin : g_last
-        rc_decision_bdpcm #(.LANE(LANE)) u_unit (
-          .clk                   (clk),
-          .reset                 (reset),
-          .scan_en               (scan_en),
-          .hold                  (hold),
-          .sample_active         (sample_active[k]),
-          .sample_sign           (samples[k].sign),
-          .sample_magnitude      (samples[k].mag),
-          .sample_dist0          (samples[k].dist0),
-          .sample_dist1          (samples[k].dist1),
-          .sample_step           (samples[k].step),
-          .sample_cols           (samples[k].cols),
-          .sample_half           (samples[k].half),
-          .significance          (significance),
-          .first_growth          (first_growth),
-          .parity_growth         (parity_growth),
-          .third_growth          (third_growth),
-          .bypass_growth         (bypass_growth),
-          .across_candidates     (across_candidates),
-          .across_flags          (across_flags),
-          .across_decision       (across_decision),
-          .older_across_decision (older_across_decision),
-          .across_level          (across_level),
-          .across_coded          (across_coded),
-          .candidates            (),
-          .flags                 (),
-          .decision              (),
-          .level                 (last_level),
-          .coded                 (),
-          .input_active          (input_active[k]),
-          .input_dist0           (input_dist0[k]),
-          .post_active           (post_active[k]),
-          .distortion_delta      (distortion_delta[k]),
-          .decided_coded_flags   (last_flags),
-          .described_active      (described_active[k]),
-          .word_value            (word_value[k]),
-          .descriptor            (descriptor[k])
-        );
-      end
+      rc_decision_bdpcm #(.LANE(LANE)) u_unit (
+        .clk                   (clk),
+        .reset                 (reset),
+        .scan_en               (scan_en),
+        .hold                  (hold),
+        .sample_active         (sample_active[k]),
+        .sample                (samples[k]),
+        .tables                (tables),
+        .part                  (part),
+        .first                 (first),
+        .parity                (parity),
+        .third                 (third),
+        .bypass                (bypass),
+        .across_candidates     (across_candidates),
+        .across_flags          (across_flags),
+        .across_decision       (across_decision),
+        .older_across_decision (older_across_decision),
+        .across_level          (across_level),
+        .across_coded          (across_coded),
+        .candidates            (candidates[k]),
+        .flags                 (flags[k]),
+        .decision              (decision[k]),
+        .level                 (level[k]),
+        .coded                 (coded[k]),
+        .post_active           (post_active[k]),
+        .post_step0            (post_step0[k]),
+        .next_level            (next_level[k]),
+        .next_flags            (next_flags[k]),
+        .distortion_step       (distortion_step[k]),
+        .described_active      (described_active[k]),
+        .word_value            (word_value[k]),
+        .descriptor            (descriptor[k])
+      );
     end
 
     // last line of each stripe, for unit 0 of the next
-    rc_lane_neighbour_line #(.ENTRY_WIDTH(LEVEL_WIDTH + 2), .CODED_LSB(LEVEL_WIDTH)) u_neighbour_line (
-      .clk                 (clk),
-      .reset               (reset),
-      .scan_en             (scan_en),
-      .hold                (hold),
-      .read_sample_active  (sample_active[0]),
-      .read_sample_step    (samples[0].step),
-      .read_sample_line    (samples[0].line),
-      .write_sample_active (sample_active[S-1]),
-      .write_sample_step   (samples[S-1].step),
-      .write_entry         ({last_flags, last_level}),
-      .candidate_entry     (line_candidate),
-      .flag_entry          (line_flag),
-      .level_entry         (line_level),
-      .coded_entry         (line_coded)
+    rc_lane_neighbour_line #(.ENTRY_WIDTH(LEVEL_WIDTH + 2), .FOLLOW(1'b1)) u_neighbour_line (
+      .clk                (clk),
+      .reset              (reset),
+      .scan_en            (scan_en),
+      .hold               (hold),
+      .read_sample_active (sample_active[0]),
+      .read_sample_step   (samples[0].step),
+      .read_sample_start  (samples[0].block_start),
+      .write_active       (post_active[S-1]),
+      .write_step0        (post_step0[S-1]),
+      .write_entry        ({next_flags[S-1], next_level[S-1]}),
+      .read_entry         (line_entry),
+      .stage2_entry       (line_stage2),
+      .decided_level      (line_level),
+      .described_flags    (line_coded)
     );
 
   end
@@ -399,7 +319,7 @@ module rc_lane #(
   logic [S-1:0]                       aligned_active;
   logic [S-1:0][DESCRIPTOR_WIDTH-1:0] aligned_descriptor;
 
-  rc_lane_deskew u_deskew (
+  rc_lane_deskew #(.WORD_WIDTH(WORD_WIDTH), .WORD_DELAY(WORD_DELAY), .PAIR_DELAY(PAIR_DELAY)) u_deskew (
     .clk                (clk),
     .reset              (reset),
     .scan_en            (scan_en),
@@ -408,10 +328,9 @@ module rc_lane #(
     .word_value         (word_value),
     .descriptor         (descriptor),
     .column             (column[TAPS-1 -: WORD_DELAY]),
-    .column_first       (token_first[TAPS-1]),
-    .column_last        (token_last[TAPS-1]),
-    .column_lines4      (token_lines4[TAPS-1]),
-    .column_odd         (token_odd[TAPS-1]),
+    .column_first       (token_first[TAPS-1 -: WORD_DELAY]),
+    .column_last        (token_last[TAPS-1 -: WORD_DELAY]),
+    .column_lines4      (column_lines4),
     .aligned_active     (aligned_active),
     .aligned_descriptor (aligned_descriptor),
     .word_valid_next    (word_valid_next),
@@ -427,16 +346,14 @@ module rc_lane #(
     .scan_en            (scan_en),
     .hold               (hold),
     .tables             (tables),
-    .column             (column[SUM_TAPS-1:0]),
-    .column_half        (token_half[SUM_TAPS-1]),
-    .column_valid       (token_valid[SUM_TAPS]),
-    .column_enabled     (token_enabled[SUM_TAPS]),
-    .column_first       (token_first[SUM_TAPS]),
-    .column_last        (token_last[SUM_TAPS]),
-    .input_active       (input_active),
-    .input_dist0        (input_dist0),
-    .post_active        (post_active),
-    .distortion_delta   (distortion_delta),
+    .column_now         (column_now),
+    .column             (column[SUM_TAP:0]),
+    .column_half        (token_half[ALIGNED_TAP]),
+    .column_first       (token_first[SUM_TAP]),
+    .column_last        (token_last[SUM_TAP]),
+    .sample_active      (sample_active),
+    .samples            (samples),
+    .distortion_step    (distortion_step),
     .aligned_active     (aligned_active),
     .aligned_descriptor (aligned_descriptor),
     .sum_valid          (sum_valid),

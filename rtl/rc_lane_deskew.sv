@@ -1,19 +1,24 @@
-module rc_lane_deskew (
+module rc_lane_deskew #(
+  parameter int WORD_WIDTH = rc_lane_pkg::CODED_WIDTH,
+  // cycles from the aligned stage to the word register, for a word of one
+  // step and for a word of two steps
+  parameter int WORD_DELAY = 5,
+  parameter int PAIR_DELAY = 4
+) (
   input  logic                                      clk,
   input  logic                                      reset,
   input  logic                                      scan_en,
   input  logic                                      hold,
 
   input  logic [rc_pkg::SAMPLES_PER_CYCLE-1:0]      described_active,
-  input  logic [rc_pkg::SAMPLES_PER_CYCLE-1:0][rc_lane_pkg::CODED_WIDTH-1:0] word_value,
+  input  logic [rc_pkg::SAMPLES_PER_CYCLE-1:0][WORD_WIDTH-1:0] word_value,
   input  logic [rc_pkg::SAMPLES_PER_CYCLE-1:0][rc_lane_pkg::DESCRIPTOR_WIDTH-1:0] descriptor,
 
-  // column of unit 0 from the aligned stage on, lane enabled
-  input  logic [rc_lane_pkg::WORD_DELAY-1:0]        column,
-  input  logic                                      column_first,
-  input  logic                                      column_last,
-  input  logic                                      column_lines4,
-  input  logic                                      column_odd,
+  // column of unit 0 from the aligned stage to the word register, lane enabled
+  input  logic [WORD_DELAY-1:0]                     column,
+  input  logic [WORD_DELAY-1:0]                     column_first,
+  input  logic [WORD_DELAY-1:0]                     column_last,
+  input  logic [WORD_DELAY-1:0]                     column_lines4,
 
   output logic [rc_pkg::SAMPLES_PER_CYCLE-1:0]      aligned_active,
   output logic [rc_pkg::SAMPLES_PER_CYCLE-1:0][rc_lane_pkg::DESCRIPTOR_WIDTH-1:0] aligned_descriptor,
@@ -28,9 +33,9 @@ module rc_lane_deskew (
   import rc_lane_pkg::*;
 
   localparam int S = rc_pkg::SAMPLES_PER_CYCLE;
-  localparam int ENTRY_WIDTH = CODED_WIDTH + DESCRIPTOR_WIDTH;
+  localparam int ENTRY_WIDTH = WORD_WIDTH + DESCRIPTOR_WIDTH;
 
-  typedef logic [CODED_WIDTH-1:0] value_t;
+  typedef logic signed [WORD_WIDTH-1:0] value_t;
 
   value_t aligned_value [S];
 
@@ -56,7 +61,7 @@ module rc_lane_deskew (
 
       rc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (((described_active[k] | (|active)) & ~hold) | reset),
+        .enable      (((described_active[k] | (|active[LENGTH-1:0])) & ~hold) | reset),
         .test_enable (scan_en),
         .gated_clk   (line_clock)
       );
@@ -75,7 +80,7 @@ module rc_lane_deskew (
       end
 
       assign aligned_active[k] = active[LENGTH-1];
-      assign aligned_value[k] = entry[LENGTH-1][ENTRY_WIDTH-1 -: CODED_WIDTH];
+      assign aligned_value[k] = entry[LENGTH-1][ENTRY_WIDTH-1 -: WORD_WIDTH];
       assign aligned_descriptor[k] = entry[LENGTH-1][DESCRIPTOR_WIDTH-1:0];
     end
   end
@@ -110,18 +115,36 @@ module rc_lane_deskew (
     end
   end
 
-  // a word is one step of eight lines, or two steps of four lines
-  localparam int HALF = S / 2;
+  // A word is one step of eight lines or two steps of four. A word of two
+  // steps leaves a cycle earlier, so that a block of four steps never sends
+  // its sums ahead of its first word. Stripes of four lines have an even
+  // number of steps, so a flag finds the second step.
+  localparam int HALF = 4;
+  localparam int PAIR_TAP = PAIR_DELAY - 1;
+  localparam int WORD_TAP = WORD_DELAY - 1;
 
-  logic   fire;
+  logic   pair_column;
+  logic   single_column;
+  logic   pending;
   logic   pair_load;
+  logic   fire;
   value_t pair_value [HALF];
   logic   pair_first;
   logic   pair_clock;
   logic   word_clock;
 
-  assign fire = column[WORD_DELAY-1] & (~column_lines4 | column_odd);
-  assign pair_load = column[WORD_DELAY-1] & column_lines4 & ~column_odd;
+  assign pair_column = column[PAIR_TAP] & ((S == HALF) | column_lines4[PAIR_TAP]);
+  assign single_column = (S != HALF) & column[WORD_TAP] & ~column_lines4[WORD_TAP];
+  assign pair_load = pair_column & ~pending;
+  assign fire = (pair_column & pending) | single_column;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= 1'b0;
+    end else if (pair_column && !hold) begin
+      pending <= ~pending;
+    end
+  end
 
   rc_clock_gate u_pair_gate (
     .clk         (clk),
@@ -138,9 +161,9 @@ module rc_lane_deskew (
       pair_first <= 1'b0;
     end else begin
       for (int k = 0; k < HALF; k++) begin
-        pair_value[k] <= delayed[WORD_DELAY-2][k];
+        pair_value[k] <= delayed[PAIR_DELAY-2][k];
       end
-      pair_first <= column_first;
+      pair_first <= column_first[PAIR_TAP];
     end
   end
 
@@ -151,26 +174,32 @@ module rc_lane_deskew (
     .gated_clk   (word_clock)
   );
 
+  value_t word [8];
+
   always_ff @(posedge word_clock) begin
     if (reset) begin
-      word_data <= '0;
+      for (int k = 0; k < 8; k++) begin
+        word[k] <= '0;
+      end
       word_first <= 1'b0;
       word_last <= 1'b0;
     end else begin
-      for (int k = 0; k < S; k++) begin
-        value_t value;
-        if (!column_lines4) begin
-          value = delayed[WORD_DELAY-2][k];
+      for (int k = 0; k < 8; k++) begin
+        if (single_column) begin
+          word[k] <= delayed[WORD_DELAY-2][k % S];
         end else if (k < HALF) begin
-          value = pair_value[k];
+          word[k] <= pair_value[k];
         end else begin
-          value = delayed[WORD_DELAY-2][k - HALF];
+          word[k] <= delayed[PAIR_DELAY-2][k - HALF];
         end
-        word_data[16 * k +: 16] <= 16'($signed(value));
       end
-      word_first <= column_lines4 ? pair_first : column_first;
-      word_last <= column_last;
+      word_first <= single_column ? column_first[WORD_TAP] : pair_first;
+      word_last <= single_column ? column_last[WORD_TAP] : column_last[PAIR_TAP];
     end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_word
+    assign word_data[16 * k +: 16] = 16'($signed(word[k]));
   end
 
   always_ff @(posedge clk) begin

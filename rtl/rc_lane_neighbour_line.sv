@@ -1,8 +1,8 @@
 module rc_lane_neighbour_line #(
-  // TS keeps {negative, magnitude} of the level. BDPCM keeps the level with
-  // {negative, nonzero} of the coded value above it.
   parameter int ENTRY_WIDTH = rc_lane_pkg::LEVEL_WIDTH,
-  parameter int CODED_LSB = 0
+  // BDPCM keeps {coded value flags, level} and follows unit 0 to its
+  // described stage
+  parameter bit FOLLOW = 1'b0
 ) (
   input  logic                                clk,
   input  logic                                reset,
@@ -12,26 +12,22 @@ module rc_lane_neighbour_line #(
   // unit 0 reads at its input stage
   input  logic                                read_sample_active,
   input  logic [4:0]                          read_sample_step,
-  input  logic [4:0]                          read_sample_line,
+  input  logic                                read_sample_start,
 
-  // the last unit writes at its decided stage
-  input  logic                                write_sample_active,
-  input  logic [4:0]                          write_sample_step,
+  // the last unit writes as its decided stage loads
+  input  logic                                write_active,
+  input  logic                                write_step0,
   input  logic [ENTRY_WIDTH-1:0]              write_entry,
 
-  // the entry as it moves with unit 0
-  output logic [rc_lane_pkg::LEVEL_WIDTH-1:0] candidate_entry,
-  output logic [ENTRY_WIDTH-1:CODED_LSB]      flag_entry,
-  output logic [rc_lane_pkg::LEVEL_WIDTH-1:0] level_entry,
-  output logic [ENTRY_WIDTH-1:CODED_LSB]      coded_entry
+  // the entry as unit 0 reads it at its input stage and at its stage 2,
+  // the level at its decided stage and the flags at its described stage
+  output logic [ENTRY_WIDTH-1:0]              read_entry,
+  output logic [ENTRY_WIDTH-1:0]              stage2_entry,
+  output rc_lane_pkg::level_t                 decided_level,
+  output logic [1:0]                          described_flags
 );
 
   import rc_lane_pkg::*;
-
-  // input stage to decided stage of a unit
-  localparam int WRITE_DEPTH = 7;
-  // stages from the read to unit 0's described stage
-  localparam int READ_DEPTH = 6;
 
   typedef logic [ENTRY_WIDTH-1:0] entry_t;
 
@@ -39,36 +35,18 @@ module rc_lane_neighbour_line #(
     return (enable & ~hold_now) | reset_now;
   endfunction
 
-  // step of the last unit, carried to its decided stage
-  logic [WRITE_DEPTH-1:0] write_active;
-  logic [4:0]             write_step [WRITE_DEPTH];
-  logic                   write_clock;
+  // Steps of a stripe are written in order, so the address counts writes
+  // from each step 0 on.
+  logic [4:0] write_count;
+  logic [4:0] write_address;
+
+  assign write_address = write_step0 ? '0 : write_count + 5'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_active <= '0;
-    end else if (!hold) begin
-      write_active <= {write_active[WRITE_DEPTH-2:0], write_sample_active};
-    end
-  end
-
-  rc_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (gate_enable(write_sample_active | (|write_active[WRITE_DEPTH-2:0]), hold, reset)),
-    .test_enable (scan_en),
-    .gated_clk   (write_clock)
-  );
-
-  always_ff @(posedge write_clock) begin
-    if (reset) begin
-      for (int i = 0; i < WRITE_DEPTH; i++) begin
-        write_step[i] <= '0;
-      end
-    end else begin
-      write_step[0] <= write_sample_step;
-      for (int i = 1; i < WRITE_DEPTH; i++) begin
-        write_step[i] <= write_step[i-1];
-      end
+      write_count <= '0;
+    end else if (write_active && !hold) begin
+      write_count <= write_address;
     end
   end
 
@@ -80,7 +58,7 @@ module rc_lane_neighbour_line #(
     entry_t value;
     rc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (gate_enable(write_active[WRITE_DEPTH-1] & (write_step[WRITE_DEPTH-1] == 5'(step)), hold, reset)),
+      .enable      (gate_enable(write_active & (write_address == 5'(step)), hold, reset)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -94,19 +72,10 @@ module rc_lane_neighbour_line #(
     assign store[step] = value;
   end
 
-  // read address of unit 0
-  logic       read_active;
+  // read address of unit 0, and whether its stripe is the block's first
   logic [4:0] read_step;
   logic       first_stripe;
   logic       read_clock;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_active <= 1'b0;
-    end else if (!hold) begin
-      read_active <= read_sample_active;
-    end
-  end
 
   rc_clock_gate u_read_gate (
     .clk         (clk),
@@ -121,49 +90,63 @@ module rc_lane_neighbour_line #(
       first_stripe <= 1'b0;
     end else begin
       read_step <= read_sample_step;
-      first_stripe <= read_sample_line == '0;
+      first_stripe <= (read_sample_step == '0) ? read_sample_start : first_stripe;
     end
   end
 
-  // copy that moves with unit 0, zero in the first stripe
-  logic [READ_DEPTH-2:0] pipe_active;
-  logic                  pipe_clock;
-  entry_t                pipe [READ_DEPTH-1];
-  logic [ENTRY_WIDTH-1:CODED_LSB] pipe_coded;
+  // The read is not registered: at the shortest stripe spacing the entry
+  // is written at the edge that starts this cycle.
+  assign read_entry = first_stripe ? '0 : store[read_step];
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pipe_active <= '0;
-    end else if (!hold) begin
-      pipe_active <= {pipe_active[READ_DEPTH-3:0], read_active};
-    end
-  end
+  // copy that moves with unit 0
+  if (FOLLOW) begin : g_follow
+    localparam int DEPTH = 4;
 
-  rc_clock_gate u_pipe_gate (
-    .clk         (clk),
-    .enable      (gate_enable(read_active | (|pipe_active), hold, reset)),
-    .test_enable (scan_en),
-    .gated_clk   (pipe_clock)
-  );
+    logic             read_active;
+    logic [DEPTH-1:0] follow_active;
+    logic             follow_clock;
+    entry_t           follow [DEPTH];
+    logic [1:0]       last_flags;
 
-  always_ff @(posedge pipe_clock) begin
-    if (reset) begin
-      for (int i = 0; i < READ_DEPTH - 1; i++) begin
-        pipe[i] <= '0;
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_active <= 1'b0;
+        follow_active <= '0;
+      end else if (!hold) begin
+        read_active <= read_sample_active;
+        follow_active <= {follow_active[DEPTH-2:0], read_active};
       end
-      pipe_coded <= '0;
-    end else begin
-      pipe[0] <= first_stripe ? '0 : store[read_step];
-      for (int i = 1; i < READ_DEPTH - 1; i++) begin
-        pipe[i] <= pipe[i-1];
-      end
-      pipe_coded <= pipe[READ_DEPTH-2][ENTRY_WIDTH-1:CODED_LSB];
     end
-  end
 
-  assign candidate_entry = pipe[0][LEVEL_WIDTH-1:0];
-  assign flag_entry = pipe[1][ENTRY_WIDTH-1:CODED_LSB];
-  assign level_entry = pipe[4][LEVEL_WIDTH-1:0];
-  assign coded_entry = pipe_coded;
+    rc_clock_gate u_follow_gate (
+      .clk         (clk),
+      .enable      (gate_enable(read_active | (|follow_active), hold, reset)),
+      .test_enable (scan_en),
+      .gated_clk   (follow_clock)
+    );
+
+    always_ff @(posedge follow_clock) begin
+      if (reset) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          follow[i] <= '0;
+        end
+        last_flags <= '0;
+      end else begin
+        follow[0] <= read_entry;
+        for (int i = 1; i < DEPTH; i++) begin
+          follow[i] <= follow[i-1];
+        end
+        last_flags <= follow[DEPTH-1][ENTRY_WIDTH-1 -: 2];
+      end
+    end
+
+    assign stage2_entry = follow[0];
+    assign decided_level = follow[DEPTH-1][LEVEL_WIDTH-1:0];
+    assign described_flags = last_flags;
+  end else begin : g_no_follow
+    assign stage2_entry = '0;
+    assign decided_level = '0;
+    assign described_flags = '0;
+  end
 
 endmodule

@@ -1,51 +1,67 @@
 package rc_lane_pkg;
 
   // datapath widths
-  localparam int LEVEL_WIDTH = 13;
-  localparam int CODED_WIDTH = 14;
-  localparam int MAGNITUDE_WIDTH = 13;
+  localparam int MAG_WIDTH = 11;
+  localparam int LEVEL_WIDTH = 12;
+  localparam int CODED_WIDTH = 13;
+  localparam int SIZE_WIDTH = 12;
   localparam int DELTA_WIDTH = 23;
-  localparam int CONSTANT_WIDTH = 23;
-  localparam int COMPARE_WIDTH = 26;
-  localparam int SAMPLE_RATE_WIDTH = 23;
-  localparam int SAMPLE_BITS_WIDTH = 12;
+  localparam int COMPARE_WIDTH = 25;
+
+  // table constants, each as wide as its range
+  localparam int PART_WIDTH = 22;
+  localparam int FIRST_WIDTH = 23;
+  localparam int PARITY_WIDTH = 21;
+  localparam int THIRD_WIDTH = 22;
+  localparam int GT3_WIDTH = 21;
+  localparam int STEP_WIDTH = 18;
+  localparam int SPAN_WIDTH = 23;
+
+  typedef logic signed [LEVEL_WIDTH-1:0]   level_t;
+  typedef logic signed [CODED_WIDTH-1:0]   coded_t;
+  typedef logic signed [DELTA_WIDTH-1:0]   delta_t;
+  typedef logic signed [COMPARE_WIDTH-1:0] compare_t;
+  typedef logic signed [PART_WIDTH-1:0]    part_t;
+  typedef logic signed [FIRST_WIDTH-1:0]   first_t;
+  typedef logic signed [PARITY_WIDTH-1:0]  parity_t;
+  typedef logic signed [THIRD_WIDTH-1:0]   third_t;
+  typedef logic signed [GT3_WIDTH-1:0]     gt3_t;
+  typedef logic        [STEP_WIDTH-1:0]    step_t;
+  typedef logic signed [SPAN_WIDTH-1:0]    span_t;
+
+  // TS view of a sample for its neighbours: {negative, rounded up, magnitude}
+  localparam int VIEW_WIDTH = MAG_WIDTH + 2;
+
+  // BDPCM view: {rounded up, negative, level of the rounded-down candidate}
+  localparam int CANDIDATE_WIDTH = LEVEL_WIDTH + 2;
 
   // bypass bin counts 2 to 6 and 8 to 24 in steps of 2, one class each
   localparam int BYPASS_CLASSES = 14;
   localparam int BYPASS_STEPS = BYPASS_CLASSES - 1;
 
-  // published candidate views
-  localparam int TS_CANDIDATE_WIDTH = 14;
-  localparam int BDPCM_CANDIDATE_WIDTH = 2 * LEVEL_WIDTH;
-  localparam int CODED_VIEW_WIDTH = 13;
-
-  // descriptor of a decided sample: {pair, nz, neg, gt1, parity, gt3, bypass class}
+  // descriptor of a decided sample: {pair, nonzero, negative, gt1, parity, gt3, bypass class}
   localparam int DESCRIPTOR_WIDTH = 12;
 
   // stripe positions held in the neighbour line
   localparam int STEPS = 32;
 
-  // column taps from the input stage to the aligned stage, then words
-  localparam int SUM_TAPS = 15;
-  localparam int WORD_DELAY = 5;
-
   // smallest magnitude that takes bypass class i
-  function automatic logic [MAGNITUDE_WIDTH-1:0] bypass_threshold(input int index);
+  function automatic logic [SIZE_WIDTH-1:0] bypass_threshold(input int index);
     case (index)
-      0: return 13'd4;
-      1: return 13'd8;
-      2: return 13'd12;
-      3: return 13'd16;
-      4: return 13'd20;
-      5: return 13'd24;
-      6: return 13'd32;
-      7: return 13'd48;
-      8: return 13'd80;
-      9: return 13'd144;
-      10: return 13'd272;
-      11: return 13'd528;
-      12: return 13'd1040;
-      default: return 13'd2064;
+      0: return 12'd4;
+      1: return 12'd8;
+      2: return 12'd12;
+      3: return 12'd16;
+      4: return 12'd20;
+      5: return 12'd24;
+      6: return 12'd32;
+      7: return 12'd48;
+      8: return 12'd80;
+      9: return 12'd144;
+      10: return 12'd272;
+      11: return 12'd528;
+      12: return 12'd1040;
+      default: return 12'd2064;
     endcase
   endfunction
 
@@ -56,25 +72,25 @@ package rc_lane_pkg;
     return 5'(2 * index - 2);
   endfunction
 
-  // bypass class of magnitude m + offset (m + offset > 3), as an index
-  function automatic logic [3:0] bypass_class(input logic [MAGNITUDE_WIDTH-1:0] magnitude, input logic [1:0] offset);
+  // bypass class of magnitude + offset, for magnitude + offset > 3
+  function automatic logic [3:0] bypass_class(input logic [SIZE_WIDTH-1:0] magnitude, input logic [1:0] offset);
     logic [3:0] index;
     index = '0;
     for (int i = 1; i < BYPASS_CLASSES; i++) begin
-      if (magnitude >= bypass_threshold(i) - MAGNITUDE_WIDTH'(offset)) begin
+      if (magnitude >= bypass_threshold(i) - SIZE_WIDTH'(offset)) begin
         index = 4'(i);
       end
     end
     return index;
   endfunction
 
-  // bypass cost step when a magnitude grows into m + offset:
-  // {valid, index of the class it enters, minus one}
-  function automatic logic [4:0] bypass_step(input logic [MAGNITUDE_WIDTH-1:0] magnitude, input logic [1:0] offset);
+  // {valid, index of the class entered minus one} when magnitude + offset
+  // is the first magnitude of a bypass class
+  function automatic logic [4:0] bypass_step(input logic [SIZE_WIDTH-1:0] magnitude, input logic [1:0] offset);
     logic [4:0] step;
     step = '0;
     for (int i = 1; i < BYPASS_CLASSES; i++) begin
-      if (magnitude == bypass_threshold(i) - MAGNITUDE_WIDTH'(offset)) begin
+      if (magnitude == bypass_threshold(i) - SIZE_WIDTH'(offset)) begin
         step = {1'b1, 4'(i - 1)};
       end
     end
@@ -131,33 +147,37 @@ package rc_lane_pkg;
     endcase
   endfunction
 
-  // cost change class of a magnitude growing from m + offset to m + offset + 1,
+  // cost change of a magnitude growing from m + offset to m + offset + 1,
   // m + offset >= 1: {first, third, minus parity}, plus parity otherwise
-  function automatic logic [2:0] growth_class(input logic [MAGNITUDE_WIDTH-1:0] magnitude,
+  function automatic logic [2:0] growth_class(input logic [SIZE_WIDTH-1:0] magnitude,
                                               input logic signed [1:0] offset);
-    logic signed [MAGNITUDE_WIDTH+1:0] grown;
+    logic signed [SIZE_WIDTH+1:0] grown;
     logic first;
     logic third;
     logic minus_parity;
-    grown = $signed({2'b00, magnitude}) + (MAGNITUDE_WIDTH + 2)'(offset);
-    first = grown == 15'sd1;
-    third = grown == 15'sd3;
-    minus_parity = (grown >= 15'sd5) & grown[0];
+    grown = $signed({2'b00, magnitude}) + (SIZE_WIDTH + 2)'(offset);
+    first = grown == 14'sd1;
+    third = grown == 14'sd3;
+    minus_parity = (grown >= 14'sd5) & grown[0];
     return {first, third, minus_parity};
   endfunction
 
-  // sign test of delta + (x or -x) + (y or -y)
-  function automatic logic below_zero(input logic signed [DELTA_WIDTH-1:0] delta,
-                                      input logic signed [CONSTANT_WIDTH-1:0] x,
-                                      input logic invert_x,
-                                      input logic signed [CONSTANT_WIDTH-1:0] y,
-                                      input logic invert_y);
-    logic signed [COMPARE_WIDTH-1:0] total;
-    logic signed [COMPARE_WIDTH-1:0] x_term;
-    logic signed [COMPARE_WIDTH-1:0] y_term;
-    x_term = COMPARE_WIDTH'(x) ^ {COMPARE_WIDTH{invert_x}};
-    y_term = COMPARE_WIDTH'(y) ^ {COMPARE_WIDTH{invert_y}};
-    total = COMPARE_WIDTH'(delta) + x_term + y_term + COMPARE_WIDTH'({invert_x & invert_y, invert_x ^ invert_y});
+  // sign of delta + (x or -x) + (y or -y) + (z or -z)
+  function automatic logic below_zero(input compare_t delta,
+                                      input compare_t x,
+                                      input logic     invert_x,
+                                      input compare_t y,
+                                      input logic     invert_y,
+                                      input compare_t z,
+                                      input logic     invert_z);
+    compare_t   total;
+    logic [1:0] negations;
+    negations = 2'(invert_x) + 2'(invert_y) + 2'(invert_z);
+    total = delta
+          + (x ^ {COMPARE_WIDTH{invert_x}})
+          + (y ^ {COMPARE_WIDTH{invert_y}})
+          + (z ^ {COMPARE_WIDTH{invert_z}})
+          + COMPARE_WIDTH'(negations);
     return total[COMPARE_WIDTH-1];
   endfunction
 
