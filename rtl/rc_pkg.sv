@@ -1,7 +1,7 @@
 package rc_pkg;
 
   // sizing
-  localparam int SAMPLES_PER_CYCLE = 8;
+  localparam int SAMPLES_PER_CYCLE = 4;
   localparam int BEAT_SAMPLES = 8;
 
   // port widths
