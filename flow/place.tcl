@@ -60,6 +60,11 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+
+# setup repair ahead of the tree, so the tree starts from a netlist that meets the period
+repair_timing -setup -setup_margin 10
+detailed_placement
+estimate_parasitics -placement
 check_placement -verbose
 write_stage place_detail
 
