@@ -69,3 +69,15 @@ ci-flow: check-floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk
+
+# landing checks
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci function-signoff
+
+function-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+ci: function-signoff ci-flow check-scripts-fail
