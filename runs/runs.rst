@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) in
+``func``, with the grade's derates and the clock uncertainty. Placement runs
+have scan flops and the RTL's clock gates in, and ideal clocks. Hold, overflow
+and DRC are not measured before the tree and routing exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - ``synth-s8``
+     - ``bbe5c18``
+     - synthesis, S = 8
+     - -85 (estimate)
+     - -13.1
+     - not run
+     - not run
+     - not run
+     - 216,266
+     - 34,309
+   * - ``place-s8``
+     - ``5700c1a`` with the lanes of that hour
+     - detailed placement, S = 8
+     - -96.6
+     - -26.3
+     - not run
+     - not run
+     - not run
+     - 184,385
+     - 29,831
+   * - ``place-s4-lvt``
+     - ``2c150b1``
+     - detailed placement, S = 4, LVT and RVT
+     - -211.1
+     - -10.6
+     - not run
+     - not run
+     - not run
+     - 108,584
+     - 19,442
+   * - ``place-s4-slvt``
+     - ``2c150b1``, SLVT allowed
+     - detailed placement, no setup repair
+     - -52.1
+     - -1.36
+     - not run
+     - not run
+     - not run
+     - 106,173
+     - 19,092
+   * - ``place-s4``
+     - ``96f530e``
+     - detailed placement with setup repair
+     - +24.1
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 106,173
+     - 19,092
+
+Records: :doc:`synth_first` (the choice of S) and :doc:`place_s4` (placement
+timing at S = 4).
