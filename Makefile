@@ -30,19 +30,32 @@ synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
 
-$(NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+# stages are redone when the content of their inputs changes, not their dates
+STAMPS := $(BUILD)/stamps
+.PHONY: FORCE
+
+$(STAMPS)/synth: FORCE
+	@sh scripts/stamp.sh $@ $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	@sh scripts/stamp.sh $@ $(NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS)
+
+$(STAMPS)/place: $(FLOORPLAN) FORCE
+	@sh scripts/stamp.sh $@ $(FLOORPLAN) flow/place.tcl
+
+$(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS) $(@D)
 	SYNTH_DIR=$(@D) SYNTH_SDC=constraints/flow.sdc $(SYNTHESIS) > $(LOGS)/synth.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/synth.log; exit 1; }
 	@cat $(@D)/units.rpt
 
-$(FLOORPLAN): $(NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS)
+$(FLOORPLAN): $(STAMPS)/floorplan
 	@mkdir -p $(LOGS)
 	STAGE_DIR=$(@D) NETLIST=$(NETLIST) $(LAYOUT) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/floorplan.log; exit 1; }
 	@cat $(@D)/outline.rpt
 
-$(PLACED): $(FLOORPLAN) flow/place.tcl
+$(PLACED): $(STAMPS)/place
 	@mkdir -p $(LOGS)
 	STAGE_DIR=$(BUILD)/place FLOORPLAN_DB=$(FLOORPLAN) $(LAYOUT) flow/place.tcl > $(LOGS)/place.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/place.log; exit 1; }
