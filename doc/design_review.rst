@@ -43,26 +43,26 @@ First review
      - serious
      - Every valid and ready of a domain clears at the edge where its reset
        takes effect, and stays low while it lasts (see case 4 below).
-     - ``reset_core``, ``reset_apb``
+     - ``resets``, ``minreset``
    * - R5
      - A clock gate enabled only by valid kept the registers behind it unknown
        through reset.
      - serious
      - Every gate's enable includes the domain's reset. Valid and handshake
        registers are not gated.
-     - four-state reset simulation; ``reset_min`` from a random start
+     - four-state reset check; ``minreset`` from a random start
    * - R6
      - The south-west quarter held 85% of its area before any macro.
      - serious
      - The input side and half the quantizer moved to the north-west quarter,
        and the level side to the south-east.
-     - first placement's density map (``runs/``)
+     - placement ``place-s4``: utilization of the L 54.9%, picture in ``runs/``
    * - R7
      - The locked size bar allows three times the estimate.
      - serious as reported
      - None. The bar is twice the estimate because synthesis settings move a
        count by half. S is set from the first synthesis's count.
-     - first synthesis, counted by unit (``runs/``)
+     - first synthesis ``synth-s8``, counted by unit; S set to 4
    * - R8
      - Skew, insertion delay and the range of S were not bounded.
      - serious as reported
@@ -94,13 +94,14 @@ First review
      - Zero slack at the bank turnaround and at each drain.
      - minor
      - None in the plan. The specification times both.
-     - ``workload`` (block interval of exactly 128 cycles)
+     - ``workload`` (block interval of exactly ``1024 / S`` cycles, 256 at
+       S = 4)
    * - R14
      - A reset of one domain alone left the two sides disagreeing.
      - minor
      - The whole configuration word is resent once both domains are out of
        reset, and the table is equiprobable after ``rst_n``.
-     - ``reset_core``, ``reset_apb``
+     - ``resets``
    * - R15
      - An override landing mid-block split the block.
      - minor
@@ -133,7 +134,9 @@ Second review
        lanes price sixteen combinations and reduce them to four one stage
        before the decision with the two older choices, so the recurrence
        stays a four-to-one select.
-     - ``random`` (flat and ramp blocks in both BDPCM lanes)
+     - ``random`` (every level and cost against the model, which takes
+       contexts from coded values; near-flat blocks of samples at -1024 or
+       1023 in both BDPCM lanes)
    * - C2
      - The order and meaning of the level beats were open, and a 32x4 block
        half-filled each word.
@@ -148,7 +151,7 @@ Second review
      - serious
      - ``res_ready`` stays low after ``rst_n`` until the configuration word
        has arrived, and waits for ``presetn`` too.
-     - ``reset_core`` (QP override and a disabled TS lane kept across
+     - ``resets`` (QP override and a disabled TS lane kept across
        ``rst_n``)
    * - C4
      - Valid and ready fell asynchronously into a running neighbour.
@@ -156,7 +159,7 @@ Second review
      - Both edges of each reset are synchronized, and the port registers are
        cleared by the same registered reset as the logic. The added cycles
        are in the minimum reset length.
-     - ``reset_core``, ``reset_min``
+     - ``resets``, ``minreset``
    * - C5
      - A context set cut by ``rst_n`` left every later set one block late.
      - serious

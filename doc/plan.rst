@@ -35,7 +35,9 @@ Coded value
 
 S
    ``SAMPLES_PER_CYCLE`` in ``rc_pkg``, the number of decision units in each
-   lane and of quantizer slices. The build uses S = 8.
+   lane and of quantizer slices, 4 or 8. The build uses S = 4, because the
+   first synthesis at S = 8 came to 216,266 cells against the planned 50,000
+   (run ``synth-s8``).
 
 Quantizer
 ---------
@@ -237,8 +239,9 @@ cycles at a block boundary the units of one lane work on two blocks, so each
 sample carries its block's tag, size, orientation, QP, lambda, lane enables,
 forced winner and table select.
 
-A 32x32 block at S = 8 is four stripes of 32 steps, 128 cycles. A block with a
-side under S uses only ``L = 4`` units and runs at four samples a cycle.
+A 32x32 block is 32/S stripes of 32 steps: 256 cycles at S = 4 and 128 at
+S = 8. A block with a side under S uses only ``L = 4`` units and runs at four
+samples a cycle.
 
 Throughput
 ~~~~~~~~~~
@@ -249,7 +252,7 @@ Throughput
    * - traffic
      - cycles per block
    * - back-to-back 32x32, ports never stalled
-     - 128, so 8 samples a cycle
+     - ``1024 / S``, so S samples a cycle (256 at S = 4)
    * - any block whose short side is at least S
      - ``W * H / S``
    * - blocks with a side of 4
