@@ -188,6 +188,7 @@ module rc_cost (
   logic [1:0] win_height_code;
   logic [1:0] win_comp;
   logic [7:0] win_tag;
+  logic [2:0] win_enabled;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -197,6 +198,7 @@ module rc_cost (
       win_height_code <= '0;
       win_comp <= '0;
       win_tag <= '0;
+      win_enabled <= '0;
     end else begin
       win_valid <= stage2_valid;
       if (stage2_valid) begin
@@ -205,17 +207,20 @@ module rc_cost (
         win_height_code <= stage1_block.height_code;
         win_comp <= stage1_block.comp;
         win_tag <= stage1_block.tag;
+        win_enabled <= stage1_enabled;
       end
     end
   end
 
-  // the level buffer reads only the size, component and tag
+  // the level buffer reads the size, component, tag and the lanes that took
+  // part, with a forced lane or the default TS lane counted as enabled
   always_comb begin
     win_meta = '0;
     win_meta.width_code = win_width_code;
     win_meta.height_code = win_height_code;
     win_meta.comp = win_comp;
     win_meta.tag = win_tag;
+    win_meta.lane_en = win_enabled;
   end
 
   // cost beats

@@ -56,31 +56,76 @@ module rc_lvl_buf (
   // lane write state
   // Each lane keeps the buffer and address of its next word in flops, so the
   // macro pins do not wait for word_first.
+  logic                  holding;
   logic [LANES-1:0]      accept;
+  logic [LANES-1:0]      first_accept;
   logic [LANES-1:0]      in_block;
   logic [LANES-1:0]      in_block_next;
+  logic [LANES-1:0]      started;
+  logic [LANES-1:0]      owing;
+  logic [LANES-1:0]      owing_next;
+  logic [LANES-1:0]      early_win;
+  logic [LANES-1:0]      early_win_next;
+  logic [LANES-1:0]      wins;
+  logic                  winner_owing;
+  logic [LANES-1:0][1:0] first_buffer;
+  logic [LANES-1:0][1:0] first_buffer_next;
   logic [LANES-1:0][1:0] target_buffer;
   logic [LANES-1:0][6:0] lane_address;
 
-  assign accept = word_valid & ~{LANES{hold}};
+  assign accept = word_valid & ~{LANES{holding}};
+  assign first_accept = accept & word_first;
+
+  // A win can come before the block's first word is written, when a lane
+  // sends the word after the block's sums and hold then stops it. Each lane
+  // that took part then owes the block's first word, and the winner keeps the
+  // queued buffer as the buffer of its next first word, even if it is still
+  // writing the block before. This needs every lane to start block k + 1 only
+  // after win k.
+  always_comb begin
+    winner_owing = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (win_lane == 2'(lane)) begin
+        winner_owing = ~started[lane] & ~first_accept[lane];
+      end
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    assign wins[lane] = win_valid & win_lane == 2'(lane);
+
     always_comb begin
       in_block_next[lane] = in_block[lane];
       if (accept[lane]) begin
         in_block_next[lane] = ~word_last[lane];
       end
+
+      owing_next[lane] = owing[lane] & ~first_accept[lane];
+      early_win_next[lane] = early_win[lane] & ~first_accept[lane];
+      if (win_valid && win_meta.lane_en[lane] && !started[lane] && !first_accept[lane]) begin
+        owing_next[lane] = 1'b1;
+        early_win_next[lane] = wins[lane];
+      end
+      first_buffer_next[lane] = early_win_next[lane] ? first_buffer[lane] : owned_buffer_next[lane];
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         in_block[lane] <= 1'b0;
+        started[lane] <= 1'b0;
+        owing[lane] <= 1'b0;
+        early_win[lane] <= 1'b0;
+        first_buffer[lane] <= 2'(lane);
         target_buffer[lane] <= 2'(lane);
         lane_address[lane] <= '0;
       end else begin
         in_block[lane] <= in_block_next[lane];
+        started[lane] <= ~win_valid & (started[lane] | (first_accept[lane] & ~owing[lane]));
+        owing[lane] <= owing_next[lane];
+        early_win[lane] <= early_win_next[lane];
+        first_buffer[lane] <= first_buffer_next[lane];
         if (!in_block_next[lane]) begin
-          target_buffer[lane] <= owned_buffer_next[lane];
+          target_buffer[lane] <= first_buffer_next[lane];
         end
         if (accept[lane]) begin
           lane_address[lane] <= word_last[lane] ? 7'd0 : lane_address[lane] + 7'd1;
@@ -112,25 +157,54 @@ module rc_lvl_buf (
           write_data[buffer] = write_data[buffer] | word_data[lane];
         end
       end
-      write_enable[buffer] = |writer[buffer] & ~hold;
+      write_enable[buffer] = |writer[buffer] & ~holding;
     end
   end
 
   // buffer flags
+  // A buffer is busy from its block's win, or from the first word of a block
+  // that won early, until its drain ends. A block that won early can reach
+  // the head before its first word is written, so complete is cleared when a
+  // buffer drains, and when an early win takes a buffer that is not busy,
+  // which may still hold a lost block.
   logic [BUFFERS-1:0] complete;
+  logic [BUFFERS-1:0] complete_next;
   logic [BUFFERS-1:0] busy;
   logic [BUFFERS-1:0] busy_next;
+  logic [BUFFERS-1:0] drained;
+  logic [BUFFERS-1:0] early_first;
   logic               drain_done;
   logic [1:0]         drain_buffer;
 
   always_comb begin
     for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-      busy_next[buffer] = busy[buffer];
-      if (drain_done && drain_buffer == 2'(buffer)) begin
-        busy_next[buffer] = 1'b0;
+      drained[buffer] = drain_done & drain_buffer == 2'(buffer);
+      early_first[buffer] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (first_accept[lane] && early_win[lane] && target_buffer[lane] == 2'(buffer)) begin
+          early_first[buffer] = 1'b1;
+        end
       end
-      if (win_valid && won_buffer == 2'(buffer)) begin
+
+      busy_next[buffer] = busy[buffer] & ~drained[buffer];
+      if (win_valid && !winner_owing && won_buffer == 2'(buffer)) begin
         busy_next[buffer] = 1'b1;
+      end
+      if (early_first[buffer]) begin
+        busy_next[buffer] = 1'b1;
+      end
+
+      complete_next[buffer] = complete[buffer];
+      if (write_enable[buffer] && write_last[buffer]) begin
+        complete_next[buffer] = 1'b1;
+      end else if (write_enable[buffer] && write_first[buffer]) begin
+        complete_next[buffer] = 1'b0;
+      end
+      if (drained[buffer]) begin
+        complete_next[buffer] = 1'b0;
+      end
+      if (win_valid && winner_owing && won_buffer == 2'(buffer) && !busy[buffer]) begin
+        complete_next[buffer] = 1'b0;
       end
     end
   end
@@ -140,54 +214,30 @@ module rc_lvl_buf (
       complete <= '0;
       busy <= '0;
     end else begin
+      complete <= complete_next;
       busy <= busy_next;
-      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-        if (write_enable[buffer] && write_last[buffer]) begin
-          complete[buffer] <= 1'b1;
-        end else if (write_enable[buffer] && write_first[buffer]) begin
-          complete[buffer] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // hold
-  // Only a first word can meet a busy buffer. The rest of a block goes where
-  // its first word went, which was free then and can only have been queued
-  // since by this lane winning the same block.
-  logic [LANES-1:0] present_next;
-  logic [LANES-1:0] blocked_next;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      present_next[lane] = hold ? word_valid[lane] : word_valid_next[lane];
-      blocked_next[lane] = present_next[lane] & ~in_block_next[lane] & busy_next[owned_buffer_next[lane]];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      hold <= 1'b0;
-    end else begin
-      hold <= |blocked_next;
     end
   end
 
   // drain queue
-  // Entry 0 is the head, so the read side sees it straight from flops.
+  // Entry 0 is the head, so the read side sees it straight from flops. An
+  // early win can queue a buffer that is still draining, so the queue holds
+  // one entry more than there are buffers.
+  localparam int ENTRIES = BUFFERS + 1;
+
   typedef struct packed {
     logic [1:0]  buffer;
     logic [11:0] tag;
     logic [6:0]  last_address;
   } drain_t;
 
-  drain_t [3:0] drain_queue;
-  drain_t       drain_head;
-  drain_t       drain_entry;
-  logic [3:0]   occupied;
-  logic [3:0]   occupied_after_pop;
-  logic [3:0]   load_entry;
-  logic [7:0]   block_beats;
+  drain_t [ENTRIES-1:0] drain_queue;
+  drain_t               drain_head;
+  drain_t               drain_entry;
+  logic [ENTRIES-1:0]   occupied;
+  logic [ENTRIES-1:0]   occupied_after_pop;
+  logic [ENTRIES-1:0]   load_entry;
+  logic [7:0]           block_beats;
 
   assign block_beats = 8'd2 << (3'(win_meta.width_code) + 3'(win_meta.height_code));
   assign drain_entry = '{
@@ -197,10 +247,10 @@ module rc_lvl_buf (
   };
   assign drain_head = drain_queue[0];
   assign drain_buffer = drain_head.buffer;
-  assign occupied_after_pop = drain_done ? {1'b0, occupied[3:1]} : occupied;
+  assign occupied_after_pop = drain_done ? {1'b0, occupied[ENTRIES-1:1]} : occupied;
 
   always_comb begin
-    for (int entry = 0; entry < 4; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       load_entry[entry] = win_valid & ~occupied_after_pop[entry];
       if (entry > 0) begin
         load_entry[entry] = load_entry[entry] & occupied_after_pop[entry - 1];
@@ -216,10 +266,10 @@ module rc_lvl_buf (
     end
   end
 
-  for (genvar entry = 0; entry < 4; entry++) begin : gen_drain_queue
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_drain_queue
     drain_t behind;
 
-    if (entry < 3) begin : gen_behind
+    if (entry < ENTRIES - 1) begin : gen_behind
       assign behind = drain_queue[entry + 1];
     end else begin : gen_last
       assign behind = '0;
@@ -237,6 +287,8 @@ module rc_lvl_buf (
   end
 
   // drain reads
+  // Whether the head can be read and whether its next read is the last are
+  // kept in flops, so that the end of a drain is one gate from them.
   logic               read_issue;
   logic               read_ready;
   logic [6:0]         read_address;
@@ -245,11 +297,31 @@ module rc_lvl_buf (
   logic               read_first;
   logic [11:0]        read_tag;
   logic [1:0]         read_buffer;
+  logic               head_ready;
+  logic               head_ready_next;
+  logic               head_last;
+  logic               head_last_next;
+  drain_t             head_next;
 
-  assign read_issue = occupied[0] & complete[drain_head.buffer] & (~read_valid | read_ready);
-  assign drain_done = read_issue & read_address == drain_head.last_address;
+  assign read_issue = head_ready & (~read_valid | read_ready);
+  assign drain_done = read_issue & head_last;
 
   always_comb begin
+    if (load_entry[0]) begin
+      head_next = drain_entry;
+    end else if (drain_done) begin
+      head_next = drain_queue[1];
+    end else begin
+      head_next = drain_head;
+    end
+    head_ready_next = (occupied_after_pop[0] | load_entry[0]) & complete_next[head_next.buffer];
+
+    // every block has at least two beats, so a new head never starts at its last
+    head_last_next = head_last;
+    if (read_issue) begin
+      head_last_next = read_address + 7'd1 == drain_head.last_address;
+    end
+
     for (int buffer = 0; buffer < BUFFERS; buffer++) begin
       read_enable[buffer] = read_issue & drain_head.buffer == 2'(buffer);
     end
@@ -258,11 +330,15 @@ module rc_lvl_buf (
   always_ff @(posedge clk) begin
     if (reset) begin
       read_address <= '0;
+      head_ready <= 1'b0;
+      head_last <= 1'b0;
       read_valid <= 1'b0;
       read_first <= 1'b0;
       read_tag <= '0;
       read_buffer <= '0;
     end else begin
+      head_ready <= head_ready_next;
+      head_last <= head_last_next;
       read_valid <= read_issue | (read_valid & ~read_ready);
       if (read_issue) begin
         read_address <= drain_done ? 7'd0 : read_address + 7'd1;
@@ -270,6 +346,54 @@ module rc_lvl_buf (
         read_tag <= drain_head.tag;
         read_buffer <= drain_head.buffer;
       end
+    end
+  end
+
+  // hold
+  // Only a first word can meet a busy buffer. For the buffer of each lane's
+  // next first word, and for the spare, flops keep whether it is busy and
+  // whether it is being drained, so that hold is a few gates from flops. A
+  // winner that takes its first word in the cycle of its win is inside the
+  // block in the next cycle, so it never needs the buffer it gave up.
+  logic [LANES-1:0]      first_busy;
+  logic [LANES-1:0]      first_draining;
+  logic                  spare_busy;
+  logic                  spare_draining;
+  logic [LANES-1:0]      free_next;
+  logic [LANES-1:0]      present_next;
+  logic [LANES-1:0]      blocked_next;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (wins[lane] && started[lane]) begin
+        free_next[lane] = ~spare_busy | (drain_done & spare_draining);
+      end else begin
+        free_next[lane] = ~first_busy[lane] | (drain_done & first_draining[lane]);
+      end
+      present_next[lane] = holding ? word_valid[lane] : word_valid_next[lane];
+      blocked_next[lane] = present_next[lane] & ~in_block_next[lane] & ~free_next[lane];
+    end
+  end
+
+  // The lanes read hold from a flop of their own, so that their fan-out
+  // stays off this loop.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_busy <= '0;
+      first_draining <= '0;
+      spare_busy <= 1'b0;
+      spare_draining <= 1'b0;
+      holding <= 1'b0;
+      hold <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        first_busy[lane] <= busy_next[first_buffer_next[lane]];
+        first_draining[lane] <= head_next.buffer == first_buffer_next[lane];
+      end
+      spare_busy <= busy_next[spare_buffer_next];
+      spare_draining <= head_next.buffer == spare_buffer_next;
+      holding <= |blocked_next;
+      hold <= |blocked_next;
     end
   end
 
