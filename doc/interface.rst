@@ -207,7 +207,12 @@ Level output
 A block's coded values leave in decision order (:doc:`plan`, Level order),
 eight to a beat, ``W * H / 8`` beats, with ``lvl_first`` on the first.
 ``lvl_valid`` stays high while ``lvl_ready`` is low, and the beat and its
-sideband do not change until they are taken.
+sideband do not change until they are taken. Once a block's first beat is
+offered, ``lvl_valid`` stays high until its last beat is taken, so a block's
+beats leave on consecutive cycles while ``lvl_ready`` is high. While
+``lvl_valid`` is low, ``lvl_data``, ``lvl_first`` and ``lvl_tag`` hold their
+last values, and change only with a new beat or at the edge where a reset
+takes effect.
 
 .. list-table:: ``lvl_tag``
    :header-rows: 1
@@ -247,7 +252,8 @@ vertical, and before the block's first level beat.
    * - 95:76
      - 0
 
-A disabled lane reports ``Dsum = 0`` and ``Rsum = 0``.
+A disabled lane reports ``Dsum = 0`` and ``Rsum = 0``. Between beats
+``cost_data`` holds the last beat.
 
 Registers
 ---------
@@ -300,8 +306,9 @@ is ignored and completes with ``apb_slverr``.
      - 0
 
 Unused bits read 0, and ``apb_rdata`` is 0 on writes. An address that is not a
-multiple of 4 is unmapped. BLOCK_COUNT is sent from ``clk`` as a whole word and lags
-the core by at most a few ``pclk`` cycles after each handshake. Reading it while
+multiple of 4 is unmapped. BLOCK_COUNT is sent from ``clk`` as a whole word. It is never ahead of the
+cost port, and it includes a block within 5 ``pclk`` cycles of the block's last
+cost beat when the count last changed at least 15 ``pclk`` cycles earlier. Reading it while
 the ``clk`` domain is in reset completes with ``apb_slverr`` and reads 0.
 
 Where requests meet

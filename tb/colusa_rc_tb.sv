@@ -189,6 +189,11 @@ module colusa_rc_tb;
   logic [127:0] lvl_data_held;
   logic lvl_first_held;
   logic [11:0] lvl_tag_held;
+  logic [95:0] cost_data_held;
+  bit clk_was_in_reset;
+  realtime count_times [$];
+  bit count_watch;
+  bit count_watch_running;
 
   // drivers
   rc_res_item res_items [$];
@@ -392,10 +397,19 @@ module colusa_rc_tb;
     end
   endfunction
 
+  // outputs may change only at the edge where a clk reset takes effect, unless a beat is offered
+  function automatic bit reset_took_effect();
+    return clk_in_reset && !clk_was_in_reset;
+  endfunction
+
   function automatic void observe_cost();
     rc_expect e;
     int lane;
     logic [95:0] expected;
+    if (cost_valid !== 1'b1 && !reset_took_effect() && cost_data !== cost_data_held) begin
+      fail($sformatf("cost_data changed between cost beats: %h after %h", cost_data, cost_data_held));
+    end
+    cost_data_held = cost_data;
     if (cost_valid !== 1'b1) begin
       if (cost_next_lane != 0) begin
         fail($sformatf("cost beats of a block not on consecutive cycles: lane %s missing", lane_name(cost_next_lane)));
@@ -435,6 +449,7 @@ module colusa_rc_tb;
       e.cost_done_cycle = cycle;
       void'(expect_cost.pop_front());
       blocks_costed++;
+      count_times.push_back($realtime);
     end
   endfunction
 
@@ -509,6 +524,18 @@ module colusa_rc_tb;
         fail("level beat changed while lvl_ready was low");
       end
     end
+    if (lvl_valid !== 1'b1 && !reset_took_effect()
+        && (lvl_data !== lvl_data_held || lvl_first !== lvl_first_held || lvl_tag !== lvl_tag_held)) begin
+      fail($sformatf("level outputs changed while lvl_valid was low: first %b tag %03x data %h",
+                     lvl_first, lvl_tag, lvl_data));
+    end
+    if (lvl_valid !== 1'b1 && expect_lvl.size() > 0) begin
+      e = expect_lvl[0];
+      if (e.level_beats > 0) begin
+        fail($sformatf("%s: lvl_valid fell after level beat %0d of %0d", block_text(e), e.level_beats,
+                       e.block.beats()));
+      end
+    end
     lvl_stalled = (lvl_valid === 1'b1 && lvl_ready !== 1'b1);
     lvl_data_held = lvl_data;
     lvl_first_held = lvl_first;
@@ -554,6 +581,7 @@ module colusa_rc_tb;
     ctx_after_index13 = 1'b0;
     expect_cost.delete();
     expect_lvl.delete();
+    count_times.delete();
     cost_next_lane = 0;
     lvl_stalled = 1'b0;
     blocks_costed = 0;
@@ -704,6 +732,7 @@ module colusa_rc_tb;
       advance_model();
       observe_cost();
       observe_levels();
+      clk_was_in_reset = clk_in_reset;
     end
     track_clk_reset();
     if (drivers_on) begin
@@ -1025,6 +1054,52 @@ module colusa_rc_tb;
     check_register(ADDR_BLOCK_COUNT, 32'(blocks_costed), 1'b0);
   endtask
 
+  // BLOCK_COUNT read back to back while blocks run: never ahead of the cost port, and no more
+  // than COUNT_LAG_NS behind a block that ended at least COUNT_QUIET_NS after the one before
+  localparam real COUNT_LAG_NS = 50.0;
+  localparam real COUNT_QUIET_NS = 150.0;
+
+  task automatic watch_block_count();
+    logic [31:0] rdata;
+    logic slverr;
+    realtime loaded;
+    int ended;
+    int due;
+    count_watch_running = 1'b1;
+    while (count_watch) begin
+      apb_read(ADDR_BLOCK_COUNT, rdata, slverr);
+      // apb_rdata was loaded one pclk period before the access phase ended
+      loaded = $realtime - 10.0;
+      ended = 0;
+      due = 0;
+      foreach (count_times[i]) begin
+        if (count_times[i] < loaded) begin
+          ended = i + 1;
+        end
+        if (count_times[i] <= loaded - COUNT_LAG_NS && (i == 0 || count_times[i] - count_times[i - 1] >= COUNT_QUIET_NS)) begin
+          due = i + 1;
+        end
+      end
+      if (slverr !== 1'b0 || rdata > ended || rdata < due) begin
+        fail($sformatf("BLOCK_COUNT read %0d (apb_slverr %b) with %0d blocks reported and %0d due", rdata, slverr,
+                       ended, due));
+      end
+    end
+    count_watch_running = 1'b0;
+  endtask
+
+  task automatic start_count_watch();
+    count_watch = 1'b1;
+    fork
+      watch_block_count();
+    join_none
+  endtask
+
+  task automatic stop_count_watch();
+    count_watch = 1'b0;
+    wait (!count_watch_running);
+  endtask
+
   // resets
 
   task automatic pulse_rst_n(int edges);
@@ -1272,6 +1347,7 @@ module colusa_rc_tb;
     ctx_gap_percent = 0;
     lvl_stall_percent = 0;
     first_cost_cycles.delete();
+    start_count_watch();
     for (int i = 0; i < blocks; i++) begin
       qp = rng.range(22, 37);
       lambda = lambda_for_qp(qp) + rng.range(-8, 8);
@@ -1287,6 +1363,7 @@ module colusa_rc_tb;
       end
     end
     wait_drained();
+    stop_count_watch();
     if (first_cost_cycles.size() != blocks) begin
       fail($sformatf("workload: %0d of %0d blocks reported", first_cost_cycles.size(), blocks));
       return;
@@ -1393,6 +1470,11 @@ module colusa_rc_tb;
     check_block_count();
   endtask
 
+  // lambda below 1024, so that each of its bits steers some decisions
+  function automatic rc_block small_lambda_block(int width, int height);
+    return make_block(width, height, rng.range(10, 40), rng.range(0, 1023), 1'b0, STYLE_MIXED);
+  endfunction
+
   task automatic test_stalls();
     rc_block block;
     int cut_items;
@@ -1444,6 +1526,18 @@ module colusa_rc_tb;
       fail("stalls: res_ready never fell while the level port was stopped");
     end
     wait_drained();
+
+    // An 8x16 block's first word meets a busy level buffer just as its bank is read out. The
+    // hold then leaves the first beat of the block after next waiting at the residual input.
+    res_gap_percent = 0;
+    lvl_stall_percent = 60;
+    lvl_stall_max = 20;
+    for (int i = 0; i < 60; i++) begin
+      queue_block(small_lambda_block(8, 16));
+      queue_block(small_lambda_block(4 << rng.range(0, 1), 4 << rng.range(0, 2)));
+    end
+    wait_drained();
+    lvl_stall_percent = 0;
     if (blocks_cut != cut_items) begin
       fail($sformatf("stalls: %0d blocks cut short, %0d sent", blocks_cut, cut_items));
     end
@@ -1931,6 +2025,7 @@ module colusa_rc_tb;
     pairs = 12;
     first = first_cost_cycles.size();
     level_beats = 0;
+    start_count_watch();
     for (int i = 0; i < pairs; i++) begin
       queue_block(make_block(32, 32, 30, lambda_for_qp(30), i == 0, STYLE_SCREEN));
       queue_block(make_block(8, 8, 30, lambda_for_qp(30), 1'b0, STYLE_SCREEN));
@@ -1958,6 +2053,7 @@ module colusa_rc_tb;
     span = first_cost_cycles[first_cost_cycles.size() - 1] - first_cost_cycles[first];
     $display("mixed: 16x16, 4x32, 32x8 and 4x4 repeated six times, %0d cycles between first and last cost beats, %0d level beats",
              span, 6 * (32 + 16 + 32 + 2));
+    stop_count_watch();
     check_block_count();
   endtask
 
@@ -1987,6 +2083,9 @@ module colusa_rc_tb;
     clk_resets = 0;
     clk_waits_for_pclk = 1'b0;
     ctx_after_index13 = 1'b0;
+    clk_was_in_reset = 1'b0;
+    count_watch = 1'b0;
+    count_watch_running = 1'b0;
     pclk_low_edges = 0;
     pclk_high_edges = 0;
     pclk_in_reset = 1'b0;
