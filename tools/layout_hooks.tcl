@@ -1,0 +1,25 @@
+# routing layers of single nets, which OpenROAD sets only for all clock nets at once
+proc hold_net_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
+
+# the overflow that global_route printed last, as tracks and gcell edges; a route that ends within
+# capacity prints no GRT-9010 line, so its log must show that the route finished
+proc global_route_overflow {log} {
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set overflow ""
+  foreach line [split $text \n] {
+    if {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $line -> edges tracks]} {
+      set overflow "$tracks tracks on $edges gcell edges"
+    }
+  }
+  if {$overflow ne ""} {
+    return $overflow
+  }
+  if {![regexp {GRT-0018\] Total wirelength} $text] && ![regexp {LPN-0001\] global_route: wall} $text]} {
+    error "$log shows neither an overflow nor a finished route"
+  }
+  return 0
+}
