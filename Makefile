@@ -18,17 +18,32 @@ include tools/tools.mk
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/floorplan/$(TOP).odb
 PLACED := $(BUILD)/place/place_detail/$(TOP).odb
+SCANNED := $(BUILD)/scan/$(TOP).odb
+CLOCKED := $(BUILD)/cts/$(TOP).odb
+GLOBAL_ROUTED := $(BUILD)/grt/$(TOP).odb
+ROUTED := $(BUILD)/route/$(TOP).odb
+FINAL := $(BUILD)/final
 LOGS := $(BUILD)/logs
 
-CONSTRAINTS := constraints/flow.sdc constraints/func.sdc constraints/interface.tcl grade/long_life.tcl
+CONSTRAINTS := constraints/flow.sdc constraints/func.sdc constraints/clocks.tcl constraints/interface.tcl grade/long_life.tcl
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan_swap.tcl grade/long_life_routing.tcl
+STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
 
-.PHONY: synth floorplan place check-floorplan picture equivalence early ci-flow clean
+.PHONY: synth floorplan place check-floorplan picture equivalence early ci-flow clean \
+  scan check-scan cts global-route route finish gds views layout equivalence-final picture-final
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
+scan: $(SCANNED)
+cts: $(CLOCKED)
+global-route: $(GLOBAL_ROUTED)
+route: $(ROUTED)
+finish: $(FINAL)/$(TOP).def
+gds: $(FINAL)/$(TOP).gds
+views: $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
+layout: gds views
 
 # stages are redone when the content of their inputs changes, not their dates
 STAMPS := $(BUILD)/stamps
@@ -42,6 +57,27 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 
 $(STAMPS)/place: $(FLOORPLAN) FORCE
 	@sh scripts/stamp.sh $@ $(FLOORPLAN) flow/place.tcl
+
+$(STAMPS)/scan: $(PLACED) FORCE
+	@sh scripts/stamp.sh $@ $(PLACED) flow/scan_stitch.tcl flow/scan_order.tcl $(STAGE_SCRIPTS)
+
+$(STAMPS)/cts: $(SCANNED) FORCE
+	@sh scripts/stamp.sh $@ $(SCANNED) flow/cts.tcl flow/scan_order.tcl $(STAGE_SCRIPTS)
+
+$(STAMPS)/global_route: $(CLOCKED) FORCE
+	@sh scripts/stamp.sh $@ $(CLOCKED) flow/global_route.tcl $(STAGE_SCRIPTS)
+
+$(STAMPS)/route: $(GLOBAL_ROUTED) FORCE
+	@sh scripts/stamp.sh $@ $(GLOBAL_ROUTED) flow/route.tcl $(STAGE_SCRIPTS)
+
+$(STAMPS)/finish: $(ROUTED) FORCE
+	@sh scripts/stamp.sh $@ $(ROUTED) flow/finish.tcl $(STAGE_SCRIPTS)
+
+$(STAMPS)/gds: $(FINAL)/$(TOP).def FORCE
+	@sh scripts/stamp.sh $@ $(FINAL)/$(TOP).def flow/stream.py
+
+$(STAMPS)/views: $(FINAL)/$(TOP).def FORCE
+	@sh scripts/stamp.sh $@ $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef flow/views.tcl flow/settings.tcl $(CONSTRAINTS)
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS) $(@D)
@@ -61,6 +97,50 @@ $(PLACED): $(STAMPS)/place
 	  || { tail -n 30 $(LOGS)/place.log; exit 1; }
 	@cat $(BUILD)/place/timing.rpt $(BUILD)/place/utilization.rpt
 
+# stages after placement: each reads the database of the one before and writes its own, with figures.rpt
+$(SCANNED): $(STAMPS)/scan
+	STAGE_DIR=$(@D) INPUT_DB=$(PLACED) $(LAYOUT) flow/scan_stitch.tcl > $(LOGS)/scan.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/scan.log; exit 1; }
+	@cat $(@D)/chains.rpt $(@D)/figures.rpt
+
+$(CLOCKED): $(STAMPS)/cts
+	STAGE_DIR=$(@D) INPUT_DB=$(SCANNED) $(LAYOUT) flow/cts.tcl > $(LOGS)/cts.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/cts.log; exit 1; }
+	@cat $(@D)/figures.rpt
+
+$(GLOBAL_ROUTED): $(STAMPS)/global_route
+	STAGE_DIR=$(@D) INPUT_DB=$(CLOCKED) $(LAYOUT) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/global_route.log; exit 1; }
+	@cat $(@D)/figures.rpt
+
+$(ROUTED): $(STAMPS)/route
+	STAGE_DIR=$(@D) INPUT_DB=$(GLOBAL_ROUTED) $(LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/route.log; exit 1; }
+	@cat $(@D)/figures.rpt
+
+$(FINAL)/$(TOP).def: $(STAMPS)/finish
+	STAGE_DIR=$(FINAL) INPUT_DB=$(ROUTED) $(LAYOUT) flow/finish.tcl > $(LOGS)/finish.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/finish.log; exit 1; }
+	@cat $(FINAL)/figures.rpt
+
+$(FINAL)/$(TOP).gds: $(STAMPS)/gds
+	klayout -zz -r flow/stream.py -rd def_file=$(FINAL)/$(TOP).def -rd gds_file=$@ -rd allow_empty='fakeram7_.*' \
+	  > $(LOGS)/stream.log 2>&1 || { tail -n 20 $(LOGS)/stream.log; exit 1; }
+	@tail -n 2 $(LOGS)/stream.log
+
+$(FINAL)/$(TOP).sdc: $(STAMPS)/views
+	VIEW=sdc FINAL_DIR=$(FINAL) $(LAYOUT) flow/views.tcl > $(LOGS)/views_sdc.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/views_sdc.log; exit 1; }
+
+$(FINAL)/$(TOP)_%.lib: $(FINAL)/$(TOP).sdc flow/views.tcl
+	VIEW=$* FINAL_DIR=$(FINAL) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
+
+check-scan: $(SCANNED)
+	SCAN_DB=$(SCANNED) CHECK_REPORT=$(BUILD)/scan/check_scan.rpt CHAIN_LIST=$(BUILD)/scan/chains.txt \
+	  $(LAYOUT) scripts/check_scan.tcl > $(LOGS)/check_scan.log 2>&1 || { cat $(BUILD)/scan/check_scan.rpt; exit 1; }
+	@cat $(BUILD)/scan/check_scan.rpt
+
 check-floorplan: $(PLACED)
 	PLACED_DB=$(PLACED) CHECK_REPORT=$(BUILD)/place/check_floorplan.rpt $(LAYOUT) scripts/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan.log 2>&1 || { cat $(BUILD)/place/check_floorplan.rpt; exit 1; }
@@ -74,6 +154,14 @@ equivalence: $(PLACED)
 	$(EQUIVALENCE) $(BUILD)/place/place_detail/$(TOP).v $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equivalence \
 	  > $(LOGS)/equivalence.log 2>&1 || { tail -n 20 $(LOGS)/equivalence.log; exit 1; }
 	@tail -n 1 $(LOGS)/equivalence.log
+
+equivalence-final: $(FINAL)/$(TOP).def
+	$(EQUIVALENCE) $(FINAL)/$(TOP).v $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equivalence_final \
+	  > $(LOGS)/equivalence_final.log 2>&1 || { tail -n 20 $(LOGS)/equivalence_final.log; exit 1; }
+	@tail -n 1 $(LOGS)/equivalence_final.log
+
+picture-final: $(FINAL)/$(TOP).def
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd png_file=$(FINAL)/$(TOP).png > $(LOGS)/picture_final.log 2>&1
 
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place/place_detail/$(TOP).def

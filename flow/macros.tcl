@@ -28,15 +28,15 @@ if {[llength $residual] != 4} {
 }
 set top_y [snap_down [expr {$y1 - $macro_height}] $macro_grid_y]
 set inner_x [snap_up [expr {$x0 + $macro_width + $pin_channel}] $macro_grid_x]
+set residual_bottom [expr {$top_y - $macro_height - $macro_stack_gap}]
 set residual_places [list \
   $x0 $top_y MY \
-  $x0 [expr {$top_y - $macro_height}] MY \
+  $x0 $residual_bottom MY \
   $inner_x $top_y R0 \
-  $inner_x [expr {$top_y - $macro_height}] R0]
+  $inner_x $residual_bottom R0]
 foreach name $residual {x y orientation} $residual_places {
   fix_macro $name $x $y $orientation
 }
-set residual_bottom [expr {$top_y - $macro_height}]
 
 # level buffers: four columns of two under the notch, pins west into a channel each
 set level [macros_matching $level_pattern]
@@ -50,7 +50,7 @@ for {set column 0} {$column < 4} {incr column} {
   set columns [linsert $columns 0 $column_x]
   set column_x [snap_down [expr {$column_x - $pin_channel - $macro_width}] $macro_grid_x]
 }
-set level_bottom [expr {$top_y - $macro_height}]
+set level_bottom [expr {$top_y - $macro_height - $macro_stack_gap}]
 foreach {upper lower} $level x $columns {
   fix_macro $upper $x $top_y R0
   fix_macro $lower $x $level_bottom R0

@@ -5,14 +5,22 @@ set threshold_tags {LVT L RVT R SLVT SL}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set macro_lef $platform/lef/fakeram7_128x64.lef
 set cell_lefs {}
+set cell_gds {}
 set libraries {}
+set fast_libraries {}
 foreach vt $::env(FLOW_VT) {
-  lappend cell_lefs $platform/lef/asap7sc7p5t_28_[dict get $threshold_tags $vt]_1x_220121a.lef
+  set tag [dict get $threshold_tags $vt]
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  lappend cell_gds $platform/gds/asap7sc7p5t_28_${tag}_220121a.gds
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    # the kit has two fast SIMPLE views of RVT, and the older one matches the slow view
+    lappend fast_libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
   }
 }
+# the macro has a typical view only, which serves both corners
 lappend libraries $platform/lib/NLDM/fakeram7_128x64.lib
+lappend fast_libraries $platform/lib/NLDM/fakeram7_128x64.lib
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDFL* ICGx1_* ICGx2p67DC* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # outline
@@ -35,6 +43,9 @@ set macro_grid_y 2.16
 # wider than a snapped pin channel, so the channels hold no rows
 set macro_halo_x 8.64
 set macro_halo_y 1.08
+# the two macros of a column stand one grid step apart: abutting, they left the router shorts at the
+# pins beside their common edge
+set macro_stack_gap 2.16
 
 # pins
 set pin_depth 0.24
@@ -51,6 +62,46 @@ set row_min_width 14
 # routing
 # M1 is left to the cells' pins
 set signal_layers M2-M7
+# global routing capacity held back for the detailed router, set in the route stage only, since the placer reads
+# it too; a flat 0.25 left overflow over the TS lane while M4 to M7 stayed under half full
+set layer_adjustments {M2-M3 0.15 M4-M7 0.1}
+set congestion_iterations 100
 
 # placement
 set place_density 0.60
+
+# scan: chains 0 to 6 on clk and chain 7 on pclk, ports scan_in[n] and scan_out[n]
+set scan_chains {clk {0 1 2 3 4 5 6} pclk {7}}
+# the synchronizers' stages keep SI on D and stay out of the chains
+set scan_excluded {*.stage1$* *.stage2$* *.stage1_n$* *.stage2_n$* u_rst_sync_*.reset_q$*}
+set scan_column 5.4
+set port_buffer BUFx2_ASAP7_75t_L
+
+# clock tree
+# buffers of the first threshold only: left to itself the tree builder took RVT cells on one placement and
+# came 140 ps later
+set clock_cells {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+  lappend clock_cells BUFx${size}_ASAP7_75t_[dict get $threshold_tags [lindex $::env(FLOW_VT) 0]]
+}
+# the tree's own share of the 80 ps skew budget, leaving room for routing
+set clock_skew_target 50
+# well under the 60 ps limit: sharper edges cost a few buffers and gave 15 ps less insertion at 30 ps than at 40
+set clock_slew_target 30
+set clock_trunk_layer M5
+set hold_margin 10
+# setup repair on global routes aims past 0, since routing and extraction took another 12 ps
+set setup_margin 15
+set routed_setup_margin 5
+
+# finish
+# fill of each threshold, since a row of one implant takes fill of the same
+set fill_cells {}
+foreach vt $::env(FLOW_VT) {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_[dict get $threshold_tags $vt]
+  }
+}
+set physical_cells {TAPCELL_ASAP7_75t_* DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+set extraction_rules $platform/rcx_patterns.rules
+set layer_properties $platform/KLayout/asap7.lyt

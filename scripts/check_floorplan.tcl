@@ -148,7 +148,7 @@ foreach inst $macros {
     if {$orientation ne "R0"} {
       fail "$name is $orientation, the level columns want R0"
     }
-    if {$bx0 < $xm || $by1 > $ym + 0.001 || $by1 < $ym - [um [$macro_master_db getHeight]] - $macro_grid_y} {
+    if {$bx0 < $xm || $by1 > $ym + 0.001 || $by1 < $ym - [um [$macro_master_db getHeight]] - $macro_grid_y - $macro_stack_gap} {
       fail "$name at $box is not in the top of the south-east quarter"
     }
   } else {

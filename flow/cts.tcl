@@ -1,0 +1,60 @@
+source flow/stage.tcl
+source flow/scan_order.tcl
+read_constraints
+set_routing_layers -signal $signal_layers
+source grade/long_life_routing.tcl
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the macros' clock pins stay on the tree: this builder balances them with the registers (393 to 417 ps
+# against 391 to 418), while macros taken off and hung on register leaves afterwards came 75 to 130 ps late
+set_wire_rc -clock -layer $clock_trunk_layer
+clock_tree_synthesis -buf_list $clock_cells -max_skew $clock_skew_target -max_slew $clock_slew_target
+report_cts -out_file $out/cts.rpt
+
+# chains follow the tree: each chain takes its flops leaf by leaf, so that a shift passes between
+# branches of the tree only where it moves to the next leaf, which keeps the hold repair small
+set left {}
+foreach {clock chains} $scan_chains {
+  foreach chain $chains {
+    set groups {}
+    foreach inst [chain_flops $chain] {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [concat [centre $inst] $inst]
+    }
+    set centres {}
+    dict for {leaf members} $groups {
+      set xs [lmap member $members {lindex $member 0}]
+      set ys [lmap member $members {lindex $member 1}]
+      lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $leaf]
+    }
+    set order {}
+    foreach group [order_band $centres [expr {2 * $scan_column}]] {
+      foreach member [serpentine [dict get $groups [lindex $group 2]] $scan_column 1] {
+        lappend order [lindex $member 2]
+      }
+    }
+    set head [[[lindex [chain_flops $chain] 0] findITerm SI] getNet]
+    set tail [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+    lappend left {*}[stitch $chain $head $order [$tail findITerm A]]
+    puts "chain $chain: [llength $order] flops on [dict size $groups] leaves"
+  }
+}
+puts "cells left without loads and removed: [sweep [lsort -unique $left]]"
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+repair_design
+report_stage $out/figures_tree.rpt
+
+repair_timing -setup
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage $out/figures.rpt
+save_stage $out

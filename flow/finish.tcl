@@ -1,0 +1,36 @@
+source flow/stage.tcl
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+# every row filled, taps kept
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# the fill must leave the routing as clean as the router did
+drt::check_drc -output_file $out/drc.rpt
+set channel [open $out/drc.rpt]
+set markers [llength [regexp -all -inline {violation type:} [read $channel]]]
+close $channel
+
+# layout and netlist; the netlist leaves out the cells without logic
+write_db $out/$top.odb
+write_def $out/$top.def
+set physical_masters {}
+foreach pattern $physical_cells {
+  foreach cell [get_lib_cells */$pattern] {
+    lappend physical_masters [get_name $cell]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical_masters] $out/$top.v
+write_abstract_lef -bloat_occupied_layers $out/$top.lef
+
+# parasitics, and the timing that they give
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/$top.spef
+read_spef $out/$top.spef
+read_constraints
+report_stage $out/figures.rpt
+set report [open $out/figures.rpt a]
+puts $report "router rule markers after fill $markers"
+close $report
