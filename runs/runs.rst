@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) in
 ``func``, with the grade's derates and the clock uncertainty. Placement runs
 have scan flops and the RTL's clock gates in, and ideal clocks. Hold, overflow
-and DRC are not measured before the tree and routing exist.
+and DRC are not measured before the tree and routing exist. Setup and hold of
+the routed run are the flow's own figures with extracted parasitics, in
+picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +71,18 @@ and DRC are not measured before the tree and routing exist.
      - not run
      - 106,173
      - 19,092
+   * - ``route-s4``
+     - ``5c018b8``
+     - detailed routing, fill, GDS and views
+     - +17.0 (SS), +220.8 (FF)
+     - 0.0
+     - +29.6 (SS), +12.4 (FF)
+     - none
+     - 356 router markers
+     - 106,667 synthesized, 155,273 placed
+     - 20,265 (cells)
 
-Records: :doc:`synth_first` (the choice of S) and :doc:`place_s4` (placement
-timing at S = 4).
+Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
+timing at S = 4) and :doc:`route_s4` (the first routed layout and its
+sign-off run).
+

@@ -42,8 +42,8 @@ reason = "asynchronous reset pins, each synchronized on both edges in its own do
 # configuration word into clk, block count into pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_config_crossing.request", "u_regs.u_config_crossing.acknowledge", "u_regs.u_config_crossing.target_valid", "u_regs.u_count_crossing.request", "u_regs.u_count_crossing.acknowledge", "u_regs.u_count_crossing.target_valid", "u_rst_sync_clk.reset_q"]
-reason = "four-phase handshake request, acknowledge and valid, and the clk reset seen in pclk, each through a two-stage synchronizer"
+from = ["u_regs.u_config_crossing.request", "u_regs.u_config_crossing.acknowledge", "u_regs.u_config_crossing.target_valid", "u_regs.u_count_crossing.request", "u_regs.u_count_crossing.acknowledge", "u_regs.u_count_crossing.target_valid", "u_regs.clk_restarting"]
+reason = "four-phase handshake request, acknowledge and valid, and the stretched clk reset seen in pclk, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -55,3 +55,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout flow"
+
+[[allow]]
+what = "constant_output"
+names = ["cost_data[76]", "cost_data[77]", "cost_data[78]", "cost_data[79]", "cost_data[80]", "cost_data[81]", "cost_data[82]", "cost_data[83]", "cost_data[84]", "cost_data[85]", "cost_data[86]", "cost_data[87]", "cost_data[88]", "cost_data[89]", "cost_data[90]", "cost_data[91]", "cost_data[92]", "cost_data[93]", "cost_data[94]", "cost_data[95]"]
+reason = "bits 95 to 76 of a cost beat are 0 by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "ctx_data[15]", "ctx_data[20]", "ctx_data[21]", "ctx_data[22]", "ctx_data[23]"]
+reason = "unused register bits, and the context word's reserved bits, which the interface says are ignored"
