@@ -174,7 +174,7 @@ clean:
 include scripts/checks.mk
 
 # landing checks
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci function-signoff
 

@@ -463,6 +463,13 @@ edge.
    * - each quarter
      - about 116 x 77.5 um
 
+At RTL freeze (commit ``5cc6344``) the routed layout ``route-s4`` holds
+20,265 um2 of cells (155,273 instances, taps and fill aside) and 4,334 um2 of
+macros. Sized for 52% of the L's core with the tree's growth (1.16 times the
+synthesized cell area of 16,320 um2), the L's core box is 299.2 x 199.8 um
+and the die 303.5 x 204.1 um, with the notch from (153.9, 104.2) to the
+north-east corner.
+
 The residual macros stand as two columns of two against the west edge of the
 north-west quarter, with the input registers, the transpose, the APB registers,
 the table builder and the first half of the quantizer beside them. The
