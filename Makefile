@@ -182,3 +182,11 @@ function-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 ci: function-signoff ci-flow check-scripts-fail
+
+# whole sign-off: every stage to the GDS and views, the command, then the project's own measurements
+.PHONY: signoff
+
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	$(MAKE) -k checks THREADS=$(THREADS) || status=1; \
+	exit $$status
