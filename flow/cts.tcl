@@ -5,7 +5,6 @@ set_routing_layers -signal $signal_layers
 source grade/long_life_routing.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # the macros' clock pins stay on the tree: this builder balances them with the registers (393 to 417 ps
 # against 391 to 418), while macros taken off and hung on register leaves afterwards came 75 to 130 ps late
@@ -18,8 +17,9 @@ report_cts -out_file $out/cts.rpt
 set left {}
 foreach {clock chains} $scan_chains {
   foreach chain $chains {
+    set present [chain_flops $chain]
     set groups {}
-    foreach inst [chain_flops $chain] {
+    foreach inst $present {
       dict lappend groups [[[$inst findITerm CLK] getNet] getName] [concat [centre $inst] $inst]
     }
     set centres {}
@@ -34,7 +34,7 @@ foreach {clock chains} $scan_chains {
         lappend order [lindex $member 2]
       }
     }
-    set head [[[lindex [chain_flops $chain] 0] findITerm SI] getNet]
+    set head [[[lindex $present 0] findITerm SI] getNet]
     set tail [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
     lappend left {*}[stitch $chain $head $order [$tail findITerm A]]
     puts "chain $chain: [llength $order] flops on [dict size $groups] leaves"

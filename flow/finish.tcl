@@ -1,6 +1,5 @@
 source flow/stage.tcl
 set ::clock_tree_built 1
-set block [ord::get_db_block]
 
 # every row filled, taps kept
 filler_placement $fill_cells

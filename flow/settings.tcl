@@ -90,7 +90,8 @@ set clock_skew_target 50
 set clock_slew_target 30
 set clock_trunk_layer M5
 set hold_margin 10
-# setup repair on global routes aims past 0, since routing and extraction took another 12 ps
+# setup repair aims past 0 on global routes and again on extracted wires, since detailed routing moved setup by up
+# to 26 ps
 set setup_margin 15
 set routed_setup_margin 5
 
@@ -104,4 +105,3 @@ foreach vt $::env(FLOW_VT) {
 }
 set physical_cells {TAPCELL_ASAP7_75t_* DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 set extraction_rules $platform/rcx_patterns.rules
-set layer_properties $platform/KLayout/asap7.lyt
