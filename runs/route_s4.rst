@@ -43,19 +43,62 @@ The project's own checks on this layout (``make -k checks``):
 
 The insertion delay misses its 350 ps limit by 10 ps while skew is well
 inside its 80 ps, so the tree's depth, not its balance, is at fault. The
-leaves of the lanes sit farthest from the west-edge clock pin. Moving the
-clock pin towards the middle of the west edge or inserting the tree's root
-buffer nearer the centre of the L are the next trials.
+latest sink is a TS lane register and the earliest a reset synchronizer beside
+the clock pin on the west edge, 300 um away across the die. Moving the clock
+pin towards the middle of the west edge, or the tree's root nearer the centre
+of the L, are the next trials.
 
-The router left 356 markers, two at each of the 178 ports on the notch's edges
+The router's own checker left 356 markers, two at each of the 178 ports on the notch's edges
 (``ctx_*`` on its west side and ``lvl_*`` on its floor): a short and an
 end-of-line spacing fault between each pin and the obstruction that covers
-the notch. The ports on the outer edges have none. The pins must stand back
-from the notch's obstruction, or the obstruction must stop short of them.
+the notch. The ports on the outer edges have none. Sign-off's
+routing check, which runs the checker afresh, passed, so these markers come
+from the notch's obstruction in the flow's database only.
 
 The utilization check ran on a later placement of the same netlist, made by
 the checks' own rerun of the floorplan, at 54.6% of the L (core box 299.2 x
 199.8 um, notch from (153.9, 104.2)).
 
-The sign-off run on this layout is recorded in the table below as far as it
-had come when this record was written. Checks not listed had not finished.
+A whole sign-off run (``signoff run signoff/colusa_rc.toml -j 8``, 30
+minutes) on this layout ended in SIGNOFF FAIL with 24 checks passed:
+
+.. code-block:: text
+
+   PASS  size, design, placement, grid, bench, macros, coverage, equiv, lvs,
+         electrical, parasitics, slack (36 of 36), corners, power, routing,
+         gatesim (24 of 24), ir, exceptions, constrained, clocks, mutants, drc,
+         goals; lock
+   FAIL  structure    20 constant outputs (cost_data[95:76]) and 16 unread
+                      inputs (apb_wdata[30:20], ctx_data[23:20] and [15]) not listed
+   FAIL  crossings    u_regs.clk_restarting to u_regs.u_clk_reset_sync.stage1
+                      has no entry; u_rst_sync_clk.reset_q matches no crossing
+   FAIL  sdc          scan_in and scan_out have func budgets that no
+                      [[timing.port]] gives
+   FAIL  rtl          208 of 17847 registers' next states differ from the RTL:
+                      u_lane_hor.g_bdpcm.g_unit[0].u_unit.u_pipe.decision ...;
+                      loops only in the RTL through u_lane_hor...u_unit.bits
+   ERROR record       runs/signoff.csv has no row for colusa_rc
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, hold slack (worst over modes and corners)
+     - +16.6 ps, +11.8 ps
+   * - clock latency, skew (registers only)
+     - 314.3 ps, 33.8 ps
+   * - power (workload at TT, macros at 3 mW each counted in 70.0 mW)
+     - 112.5 mW
+   * - static IR drop, fed over the 28 M9 pin shapes of each net
+     - 1.48% (10.4 mV)
+   * - wire length
+     - 1,035,052 um
+
+The structure, crossings and sdc failures were configuration gaps (the
+interface's zero and ignored bits, the status synchronizer's renamed source,
+the scan ports' budgets in ``func``), and the configuration now lists them.
+That change has not yet been seen to pass in a whole run. The rtl failure is
+not understood: eqcheck proves the placed netlist equal to the same RTL, while
+the sign-off check reads combinational loops in the horizontal BDPCM lane's
+decision logic that the netlist lacks. It stays open in ``signoff/pending``.

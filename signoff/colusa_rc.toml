@@ -21,6 +21,23 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# scan ports in function: chain 7 on pclk, the others on clk
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 # scan shift at 10 ns: scan ports and the functional ports alike
 [[timing.port]]
 name = "*"
