@@ -98,7 +98,8 @@ minutes) on this layout ended in SIGNOFF FAIL with 24 checks passed:
 The structure, crossings and sdc failures were configuration gaps (the
 interface's zero and ignored bits, the status synchronizer's renamed source,
 the scan ports' budgets in ``func``), and the configuration now lists them.
-That change has not yet been seen to pass in a whole run. The rtl failure is
+With it, structure (7 of 7) and crossings (5 of 5) passed in a run of those
+two checks on the same layout; sdc has not been run again. The rtl failure is
 not understood: eqcheck proves the placed netlist equal to the same RTL, while
 the sign-off check reads combinational loops in the horizontal BDPCM lane's
 decision logic that the netlist lacks. It stays open in ``signoff/pending``.
