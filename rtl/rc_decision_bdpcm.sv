@@ -280,7 +280,10 @@ module rc_decision_bdpcm #(
     end
   end
 
+  // every bit is written once below, at an index that depends on the direction; the default keeps a
+  // reader of the RTL from taking the indexed writes for a loop through bits
   always_comb begin
+    bits = '0;
     for (int own = 0; own < 2; own++) begin
       for (int other = 0; other < 2; other++) begin
         logic       j;
