@@ -8,8 +8,11 @@ set block [ord::get_db_block]
 
 # the macros' clock pins stay on the tree: this builder balances them with the registers (393 to 417 ps
 # against 391 to 418), while macros taken off and hung on register leaves afterwards came 75 to 130 ps late
+# copies of the clock gates, each near its own registers, with ICGx3 to ICGx5 free, took a level off most paths:
+# 340 ps of insertion at SS on this stage's estimates, against 372 with the 273 gates of the RTL at ICGx2 and
+# 357 with copies at ICGx2 alone
 set_wire_rc -clock -layer $clock_trunk_layer
-clock_tree_synthesis -buf_list $clock_cells -max_skew $clock_skew_target -max_slew $clock_slew_target
+clock_tree_synthesis -buf_list $clock_cells -max_skew $clock_skew_target -max_slew $clock_slew_target -clone_clock_gates
 report_cts -out_file $out/cts.rpt
 
 # chains follow the tree: each chain takes its flops leaf by leaf, so that a shift passes between

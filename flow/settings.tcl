@@ -21,7 +21,8 @@ foreach vt $::env(FLOW_VT) {
 # the macro has a typical view only, which serves both corners
 lappend libraries $platform/lib/NLDM/fakeram7_128x64.lib
 lappend fast_libraries $platform/lib/NLDM/fakeram7_128x64.lib
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDFL* ICGx1_* ICGx2p67DC* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+# the tree builder may size and copy the clock gates among ICGx2 to ICGx5 (the DC variants and ICGx1 stay out)
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDFL* ICGx1_* ICGx2p67DC* ICGx4DC* ICGx5p33DC* ICGx6* ICGx8*}
 
 # outline
 set utilization 0.52
