@@ -131,7 +131,7 @@ def trace_chain(chain, drivers):
         base = match.group(1) if match else instance.master
         if re.match(r"(BUF|HB)", base):
             net = single(instance, "A")
-        elif base.startswith("INV"):
+        elif re.match(r"(CK)?INV", base):
             inversions += 1
             net = single(instance, "A")
         elif base.startswith("SDF") and pin in ("Q", "QN"):
