@@ -70,7 +70,7 @@ endef
 
 check-scripts-fail:
 	@rm -rf $(CASES)
-	@mkdir -p $(CASES)/clock_tree $(CASES)/xreset
+	@mkdir -p $(CASES)/clock_tree $(CASES)/xreset $(CASES)/xreset_apb
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
 	  CHECK_DB=$(CLOCK_CASE)/clock_case.def CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(CLOCK_CASE)/$$mode.sdc \
 	    CHECK_TABLE=$(CASES)/clock_tree/$${mode}_$$corner.tsv CHECK_WIRES=$(CASES)/clock_tree/wires.tsv \
@@ -89,4 +89,7 @@ check-scripts-fail:
 	@cp -r rtl $(CASES)/xreset/
 	@patch -s -d $(CASES)/xreset -p1 --fuzz=0 < tests/cases/xreset/lvl_valid_without_reset.patch
 	$(call expect_failure,xreset,XRESET FAIL,python3 scripts/run_xreset.py --rtl-root $(CASES)/xreset --work $(CASES)/xreset/work --simulate "$(SIMULATE)")
+	@cp -r rtl $(CASES)/xreset_apb/
+	@patch -s -d $(CASES)/xreset_apb -p1 --fuzz=0 < tests/cases/xreset/apb_ready_without_reset.patch
+	$(call expect_failure,xreset_apb,XRESET FAIL,python3 scripts/run_xreset.py --rtl-root $(CASES)/xreset_apb --work $(CASES)/xreset_apb/work --simulate "$(SIMULATE)")
 	@echo "every check failed on its bad input"

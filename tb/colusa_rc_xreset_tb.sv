@@ -7,12 +7,24 @@ module colusa_rc_xreset_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
 
-  logic [87:0] res_data = '0;
-  logic [40:0] res_hdr = '0;
-  logic [31:0] ctx_data = '0;
-  logic [11:0] apb_addr = '0;
-  logic [31:0] apb_wdata = '0;
-  logic [7:0] scan_in = '0;
+  // Inputs are unknown while their domain is in reset, since no port takes a
+  // transfer then, and go idle after the third edge of the domain's clock after
+  // release: the reset ends at the fourth, the first edge on which the logic
+  // reads them. scan_in stays unknown throughout, as scan_en is low.
+  logic        res_valid = 1'bx;
+  logic [87:0] res_data = 'x;
+  logic        res_first = 1'bx;
+  logic [40:0] res_hdr = 'x;
+  logic        ctx_valid = 1'bx;
+  logic [31:0] ctx_data = 'x;
+  logic        ctx_last = 1'bx;
+  logic        lvl_ready = 1'bx;
+  logic        apb_sel = 1'bx;
+  logic        apb_enable = 1'bx;
+  logic        apb_write = 1'bx;
+  logic [11:0] apb_addr = 'x;
+  logic [31:0] apb_wdata = 'x;
+  logic [7:0]  scan_in = 'x;
 
   logic res_ready;
   logic ctx_ready;
@@ -38,25 +50,25 @@ module colusa_rc_xreset_tb;
     .rst_n      (rst_n),
     .pclk       (pclk),
     .presetn    (presetn),
-    .res_valid  (1'b0),
+    .res_valid  (res_valid),
     .res_ready  (res_ready),
     .res_data   (res_data),
-    .res_first  (1'b0),
+    .res_first  (res_first),
     .res_hdr    (res_hdr),
-    .ctx_valid  (1'b0),
+    .ctx_valid  (ctx_valid),
     .ctx_ready  (ctx_ready),
     .ctx_data   (ctx_data),
-    .ctx_last   (1'b0),
+    .ctx_last   (ctx_last),
     .lvl_valid  (lvl_valid),
-    .lvl_ready  (1'b0),
+    .lvl_ready  (lvl_ready),
     .lvl_data   (lvl_data),
     .lvl_first  (lvl_first),
     .lvl_tag    (lvl_tag),
     .cost_valid (cost_valid),
     .cost_data  (cost_data),
-    .apb_sel    (1'b0),
-    .apb_enable (1'b0),
-    .apb_write  (1'b0),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
     .apb_addr   (apb_addr),
     .apb_wdata  (apb_wdata),
     .apb_rdata  (apb_rdata),
@@ -103,13 +115,33 @@ module colusa_rc_xreset_tb;
     @(negedge clk);
     check_known("in reset");
 
+    // release both resets, then check every clk cycle from the first on,
+    // while each domain's inputs turn idle before its reset ends
     rst_n = 1'b1;
     presetn = 1'b1;
-    repeat (4) @(posedge pclk);
-    for (int cycle = 0; cycle < 200; cycle++) begin
-      @(negedge clk);
-      check_known("after reset");
-    end
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        {res_valid, res_first, ctx_valid, ctx_last, lvl_ready} = '0;
+        res_data = '0;
+        res_hdr = '0;
+        ctx_data = '0;
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        @(negedge pclk);
+        {apb_sel, apb_enable, apb_write} = '0;
+        apb_addr = '0;
+        apb_wdata = '0;
+      end
+      begin
+        for (int cycle = 0; cycle < 200; cycle++) begin
+          @(negedge clk);
+          check_known("after reset");
+        end
+      end
+    join
 
     if (errors == 0) begin
       $display("XRESET PASS");
