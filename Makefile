@@ -28,7 +28,7 @@ LOGS := $(BUILD)/logs
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc constraints/clocks.tcl constraints/interface.tcl grade/long_life.tcl
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan_swap.tcl grade/long_life_routing.tcl
-STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
+STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/repair.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
 
 .PHONY: synth floorplan place check-floorplan picture equivalence early ci-flow clean \
   scan check-scan cts global-route route finish gds views layout equivalence-final picture-final
@@ -56,7 +56,7 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 	@sh scripts/stamp.sh $@ $(NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS)
 
 $(STAMPS)/place: $(FLOORPLAN) FORCE
-	@sh scripts/stamp.sh $@ $(FLOORPLAN) flow/place.tcl
+	@sh scripts/stamp.sh $@ $(FLOORPLAN) flow/place.tcl flow/repair.tcl flow/settings.tcl $(CONSTRAINTS) grade/long_life_routing.tcl
 
 $(STAMPS)/scan: $(PLACED) FORCE
 	@sh scripts/stamp.sh $@ $(PLACED) flow/scan_stitch.tcl flow/scan_order.tcl $(STAGE_SCRIPTS)

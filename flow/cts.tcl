@@ -49,11 +49,11 @@ puts "cells left without loads and removed: [sweep [lsort -unique $left]]"
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
-repair_design
+repair_electrical
 report_stage $out/figures_tree.rpt
 
 repair_timing -setup
-repair_design
+repair_electrical
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

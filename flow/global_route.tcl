@@ -34,7 +34,7 @@ report_overflow $out/global_route.log $out/figures_routed.rpt
 
 # repair on the global routes, then a fresh route of the repaired netlist, which takes a few seconds and
 # clears the overflow that an incremental update left at the TS lane
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

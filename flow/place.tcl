@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/repair.tcl
 set out $::env(STAGE_DIR)
 file mkdir $out
 
@@ -51,13 +52,13 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_mode -buffer_name input_b
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+repair_electrical
 write_stage place_global
 
 # legalizing stretches wires, so the slew limits are repaired again on the legal places
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 

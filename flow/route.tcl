@@ -11,7 +11,7 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 read_constraints
 report_stage $out/figures_first.rpt
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

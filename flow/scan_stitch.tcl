@@ -74,7 +74,7 @@ foreach chain [dict keys $chain_orders] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 check_placement -verbose
 

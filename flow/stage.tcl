@@ -27,6 +27,8 @@ proc read_constraints {} {
   }
 }
 
+source flow/repair.tcl
+
 proc save_stage {folder} {
   global top
   global_connect
