@@ -23,3 +23,8 @@ proc global_route_overflow {log} {
   }
   return 0
 }
+
+# the clock tree's own options: a skew and a slew to aim at, and copies of the clock gates near their registers
+proc clock_tree_options {skew slew} {
+  list -max_skew $skew -max_slew $slew -clone_clock_gates
+}
