@@ -8,11 +8,17 @@ set block [ord::get_db_block]
 
 # the macros' clock pins stay on the tree: this builder balances them with the registers (393 to 417 ps
 # against 391 to 418), while macros taken off and hung on register leaves afterwards came 75 to 130 ps late
-# copies of the clock gates, each near its own registers, with ICGx3 to ICGx5 free, took a level off most paths:
-# 340 ps of insertion at SS on this stage's estimates, against 372 with the 273 gates of the RTL at ICGx2 and
-# 357 with copies at ICGx2 alone
+# the skew and slew aims, and copies of the clock gates, each near its own registers, come from the tool's hook.
+# The copies, with ICGx3 to ICGx5 free, took a level off most paths: 340 ps of insertion at SS on this stage's
+# estimates, against 372 with the 273 gates of the RTL at ICGx2 and 357 with copies at ICGx2 alone
 set_wire_rc -clock -layer $clock_trunk_layer
-clock_tree_synthesis -buf_list $clock_cells -max_skew $clock_skew_target -max_slew $clock_slew_target -clone_clock_gates
+if {[info commands clock_tree_options] eq ""} {
+  puts "no clock_tree_options hook: the tree has no skew or slew aim, and the clock gates are not copied"
+  set tree_options {}
+} else {
+  set tree_options [clock_tree_options $clock_skew_target $clock_slew_target]
+}
+clock_tree_synthesis -buf_list $clock_cells {*}$tree_options
 report_cts -out_file $out/cts.rpt
 
 # chains follow the tree: each chain takes its flops leaf by leaf, so that a shift passes between
