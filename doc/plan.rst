@@ -463,11 +463,12 @@ edge.
    * - each quarter
      - about 116 x 77.5 um
 
-At RTL freeze (commit ``5cc6344``) the routed layout ``route-s4`` holds
-20,265 um2 of cells (155,273 instances, taps and fill aside) and 4,334 um2 of
+At RTL freeze (commit ``e91660d``, after ``5cc6344`` and one change that the
+sign-off's RTL check called for) the routed layout ``route-s4c`` holds
+20,583 um2 of cells (153,739 instances, taps and fill aside) and 4,334 um2 of
 macros. Sized for 52% of the L's core with the tree's growth (1.16 times the
-synthesized cell area of 16,320 um2), the L's core box is 299.2 x 199.8 um
-and the die 303.5 x 204.1 um, with the notch from (153.9, 104.2) to the
+synthesized cell area of 16,359 um2), the L's core box is 299.5 x 199.8 um
+and the die 303.8 x 204.1 um, with the notch from (154.1, 104.2) to the
 north-east corner.
 
 The residual macros stand as two columns of two against the west edge of the

@@ -82,7 +82,34 @@ picoseconds.
      - 106,667 synthesized, 155,273 placed
      - 20,265 (cells)
 
-Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
-timing at S = 4) and :doc:`route_s4` (the first routed layout and its
-sign-off run).
+   * - ``route-s4b``
+     - ``6a59c7c``
+     - detailed routing, fill, GDS and views; clock gates copied
+     - +8.9 (SS), +221.7 (FF)
+     - 0.0
+     - +26.8 (SS), +12.3 (FF)
+     - none
+     - 356 router markers
+     - 106,685 synthesized, 155,200 placed
+     - 20,759 (cells)
+   * - ``route-s4c``
+     - ``c9ba991``
+     - detailed routing, fill, GDS and views; electrical repair with
+       ``scan_mode`` free
+     - +12.1 (SS), +224.4 (FF)
+     - 0.0
+     - +27.1 (SS), +11.8 (FF)
+     - none
+     - 356 router markers
+     - 106,685 synthesized, 153,739 placed
+     - 20,583 (cells)
 
+Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
+timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
+run) and :doc:`route_s4c` (the clock tree trials, the RTL loop, runs
+``route-s4b`` and ``route-s4c`` and their sign-off runs).
+
+
+``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
+--record`` wrote it from the whole sign-off run on ``route-s4c``, and the
+record check of later runs compares against it.
