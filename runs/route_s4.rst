@@ -100,6 +100,6 @@ interface's zero and ignored bits, the status synchronizer's renamed source,
 the scan ports' budgets in ``func``), and the configuration now lists them.
 With it, structure (7 of 7) and crossings (5 of 5) passed in a run of those
 two checks on the same layout; sdc has not been run again. The rtl failure is
-not understood: eqcheck proves the placed netlist equal to the same RTL, while
+not understood: the equivalence check proves the placed netlist equal to the same RTL, while
 the sign-off check reads combinational loops in the horizontal BDPCM lane's
 decision logic that the netlist lacks. It stays open in ``signoff/pending``.

@@ -72,7 +72,7 @@ RTL loop
 The stage-4 decision bits of each BDPCM unit are written in an
 ``always_comb`` at an index that depends on the direction, with no default.
 Each bit is written exactly once, so the function was sound and synthesis and
-eqcheck agreed, but a reader of the RTL builds a feedback through ``bits``
+the equivalence check agreed, but a reader of the RTL builds a feedback through ``bits``
 from the indexed writes: a structural check of the elaborated RTL found two
 loops in each BDPCM unit, and the sign-off rtl check could not pair the 208
 registers behind them. A default of zero ahead of the writes (commit
