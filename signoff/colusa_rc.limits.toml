@@ -2,9 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 instances, an estimate that synthesis
-# settings alone move by half; this is twice it, and the size check
-# allows 1.5 times this
+# the requirements estimate about 50,000 instances; the first synthesis
+# counted 106,685 cells at 4 samples a cycle, the smallest setting, and
+# the planned size follows that count; the size check allows 1.5 times
+# this ceiling
 cells = 100000
 
 [limits]
@@ -86,3 +87,12 @@ max = 1024
 figure = "bench_samples_per_cycle"
 min = 4
 max = 8
+
+# outline at 52% starting utilization: the frozen netlist's cells (scan
+# flops in, 16,359 um2), its taps (about 230 um2) and the twelve macros
+# (4,334 um2) over the L's core give a core box of about 284 x 190 um and,
+# snapped to rows and sites, a die box of about 55,800 um2; the bound
+# leaves room for one more pair of rows and for the taps' true area
+[[goal]]
+figure = "die_area_um2"
+max = 56300
