@@ -30,7 +30,7 @@ FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/p
   flow/scan_swap.tcl grade/long_life_routing.tcl
 STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/repair.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
 
-.PHONY: synth floorplan place check-floorplan picture equivalence early ci-flow clean \
+.PHONY: synth floorplan place check-floorplan regions picture equivalence early ci-flow clean \
   scan check-scan cts global-route route finish gds views layout equivalence-final picture-final
 
 synth: $(NETLIST)
@@ -142,9 +142,16 @@ check-scan: $(SCANNED)
 	@cat $(BUILD)/scan/check_scan.rpt
 
 check-floorplan: $(PLACED)
-	PLACED_DB=$(PLACED) CHECK_REPORT=$(BUILD)/place/check_floorplan.rpt $(LAYOUT) scripts/check_floorplan.tcl \
+	FLOORPLAN_DEF=$(FLOORPLAN:.odb=.def) PLACED_DB=$(PLACED) ROUTED_DEF=$(wildcard $(FINAL)/$(TOP).def) CHECK_REPORT=$(BUILD)/place/check_floorplan.rpt \
+	  $(LAYOUT) scripts/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan.log 2>&1 || { cat $(BUILD)/place/check_floorplan.rpt; exit 1; }
 	@cat $(BUILD)/place/check_floorplan.rpt
+
+# cell area over free rows by quarter, and each unit's share of each quarter
+regions: $(PLACED)
+	PLACED_DB=$(PLACED) CHECK_REPORT=$(BUILD)/place/regions.rpt $(LAYOUT) scripts/region_utilization.tcl > $(LOGS)/regions.log 2>&1 \
+	  || { tail -n 5 $(LOGS)/regions.log; exit 1; }
+	@cat $(BUILD)/place/regions.rpt
 
 picture: $(PLACED)
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/place/place_detail/$(TOP).def \

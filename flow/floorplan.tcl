@@ -33,34 +33,29 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# the L is three quarters of a 1.5:1 box
-set l_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
-set core_width [expr {sqrt($aspect * $l_area / 0.75)}]
 set macro [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {[$macro getWidth] / 1e3}]
 set macro_height [expr {[$macro getHeight] / 1e3}]
 
 # four level columns with their channels must fit the south-east quarter
 set least_width [expr {2 * (4 * ($macro_width + $pin_channel) + $pin_channel)}]
-set outline_bound area
 if {$core_width < $least_width} {
-  set core_width $least_width
-  set outline_bound "level macro columns"
+  error "core box width $core_width um is under the $least_width um that the level macro columns need"
 }
-set half_step [expr {2 * $site_width}]
-set core_width [expr {ceil($core_width / $half_step) * $half_step}]
-set core_height [expr {ceil($core_width / $aspect / (2 * $row_height)) * 2 * $row_height}]
 
-set x0 $core_margin
-set y0 $core_margin
-set x1 [expr {$x0 + $core_width}]
-set y1 [expr {$y0 + $core_height}]
-set xm [expr {$x0 + $core_width / 2}]
-set ym [expr {$y0 + $core_height / 2}]
-set die_width [expr {$x1 + $core_margin}]
-set die_height [expr {$y1 + $core_margin}]
-set die_notch_x [expr {$xm + $core_margin}]
-set die_notch_y [expr {$ym + $core_margin}]
+lassign $core_box x0 y0 x1 y1
+lassign $die_corner die_width die_height
+lassign $notch_corner die_notch_x die_notch_y
+set xm [expr {($x0 + $x1) / 2}]
+set ym [expr {($y0 + $y1) / 2}]
+# the fixed numbers must agree with each other: box size, margins, and the notch at the box's centre plus the margin
+foreach {what got want} [list "core width" [expr {$x1 - $x0}] $core_width "core height" [expr {$y1 - $y0}] $core_height \
+  "east margin" [expr {$die_width - $x1}] $core_margin "north margin" [expr {$die_height - $y1}] $core_margin \
+  "notch x" $die_notch_x [expr {$xm + $core_margin}] "notch y" $die_notch_y [expr {$ym + $core_margin}]] {
+  if {abs($got - $want) > 0.0005} {
+    error "outline numbers disagree: $what is $got, expected $want"
+  }
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width 0 $die_width $die_notch_y $die_notch_x $die_notch_y $die_notch_x $die_height 0 $die_height] \
@@ -80,9 +75,19 @@ source flow/pdn.tcl
 source flow/scan_swap.tcl
 global_connect
 
+# starting utilization: cells at scan-flop size, taps and macros over the L's core
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set master [$inst getMaster]
+    set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+set l_core [expr {0.75 * $core_width * $core_height}]
 set report [open $out/outline.rpt w]
-puts $report [format "cell area %.1f um2, macro area %.1f um2, growth %.2f, utilization %.2f" $cell_area $macro_area $cell_growth $utilization]
-puts $report [format "core box %.3f x %.3f um, L core %.1f um2, set by %s" $core_width $core_height [expr {0.75 * $core_width * $core_height}] $outline_bound]
+puts $report [format "cell area %.1f um2 (flops at scan size), tap area %.1f um2, macro area %.1f um2" $cell_area $tap_area $macro_area]
+puts $report [format "core box %.3f x %.3f um (fixed), L core %.1f um2, starting utilization %.2f%% (planned %.0f%%)" \
+  $core_width $core_height $l_core [expr {100 * ($cell_area + $tap_area + $macro_area) / $l_core}] [expr {100 * $utilization}]]
 puts $report [format "die %.3f x %.3f um, notch corner %.3f %.3f" $die_width $die_height $die_notch_x $die_notch_y]
 close $report
 

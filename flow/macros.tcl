@@ -51,7 +51,9 @@ for {set column 0} {$column < 4} {incr column} {
   set column_x [snap_down [expr {$column_x - $pin_channel - $macro_width}] $macro_grid_x]
 }
 set level_bottom [expr {$top_y - $macro_height - $macro_stack_gap}]
+# mirrored top to bottom, so each clock pin sits at the macro's foot: from the top corner, the upper macro's
+# clock pin was 46 um of wire from the nearest row, and that wire into the pin's 25 fF gave 58 ps of slew
 foreach {upper lower} $level x $columns {
-  fix_macro $upper $x $top_y R0
-  fix_macro $lower $x $level_bottom R0
+  fix_macro $upper $x $top_y MX
+  fix_macro $lower $x $level_bottom MX
 }

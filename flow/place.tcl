@@ -54,10 +54,14 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_electrical
 write_stage place_global
+set legalization [open $out/legalization.rpt w]
+puts $legalization [format "global placement: wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 # legalizing stretches wires, so the slew limits are repaired again on the legal places
 detailed_placement
 estimate_parasitics -placement
+puts $legalization [format "legalized:        wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+close $legalization
 repair_electrical
 detailed_placement
 estimate_parasitics -placement

@@ -24,14 +24,22 @@ lappend fast_libraries $platform/lib/NLDM/fakeram7_128x64.lib
 # the tree builder may size and copy the clock gates among ICGx2 to ICGx5 (the DC variants and ICGx1 stay out)
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDFL* ICGx1_* ICGx2p67DC* ICGx4DC* ICGx5p33DC* ICGx6* ICGx8*}
 
-# outline
+# outline, fixed: the L's core holds the frozen netlist's cells at scan-flop size (16,359 um2), its taps and the
+# twelve macros (4,334 um2) at 52% starting utilization (the specification, Floorplan); the core box is 1.5:1,
+# its width a multiple of two sites and its height of two rows, so the notch corner sits on the site and row grid
 set utilization 0.52
-# the tree, repair and scan grow the synthesized cells as 50,000 instances grow to 58,000
-set cell_growth 1.16
 set aspect 1.5
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
+set core_width 283.716
+set core_height 189.0
+# core box corners, the die's north-east corner and the notch corner, in um
+set core_box {2.16 2.16 285.876 191.16}
+set die_corner {288.036 193.32}
+set notch_corner {146.178 98.82}
+# the floorplan check's window on the starting utilization
+set utilization_window {0.51 0.53}
 
 # macros
 set macro_master fakeram7_128x64
@@ -69,7 +77,7 @@ set layer_adjustments {M2-M3 0.15 M4-M7 0.1}
 set congestion_iterations 100
 
 # placement
-set place_density 0.60
+set place_density 0.70
 
 # scan: chains 0 to 6 on clk and chain 7 on pclk, ports scan_in[n] and scan_out[n]
 set scan_chains {clk {0 1 2 3 4 5 6} pclk {7}}

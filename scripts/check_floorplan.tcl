@@ -89,34 +89,87 @@ if {$notch_rows} {
   fail "$notch_rows rows reach into the notch"
 }
 
-# utilization of the L: cells, taps and macros over the core polygon
+# utilization of the L: cells, taps and macros over the core polygon, at the start (the floorplan, scan flops
+# swapped in), after placement and, where the layout is routed, after routing
+proc l_utilization {def_file} {
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> unit]} {
+    error "$def_file: no UNITS line"
+  }
+  set xs {}
+  set ys {}
+  foreach {- x y count step} [regexp -all -inline -line {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0} $text] {
+    lappend xs $x [expr {$x + $count * $step}]
+    lappend ys $y
+  }
+  if {![regexp {COMPONENTS (\d+) ;(.*?)END COMPONENTS} $text -> count components] || [llength $xs] == 0} {
+    error "$def_file: no rows or no components section"
+  }
+  set height [expr {$::row_height * $unit}]
+  set used 0.0
+  set found 0
+  foreach {- master} [regexp -all -inline -line {^\s*- \S+ (\S+)} $components] {
+    incr found
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+      error "$def_file: unknown master $master"
+    }
+    if {[$cell getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match DECAP* $master]} {
+      set used [expr {$used + double([$cell getWidth]) * [$cell getHeight] / $unit / $unit}]
+    }
+  }
+  if {$found != $count} {
+    error "$def_file: read $found of $count components"
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] + $height - [tcl::mathfunc::min {*}$ys]}]
+  list $used [expr {0.75 * $width * $tall / $unit / $unit}]
+}
+
 set l_area [expr {0.75 * ($x1 - $x0) * ($y1 - $y0)}]
-set used 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] ne "CORE_WELLTAP"} {
     lappend cells $inst
   }
 }
-set utilization [expr {$used / $l_area}]
-set macro_master_db [[ord::get_db] findMaster $macro_master]
-set least_width [expr {2 * (4 * ([um [$macro_master_db getWidth]] + $pin_channel) + $pin_channel)}]
-set sized_by_macros [expr {($x1 - $x0) < $least_width + 4 * $site_width}]
-if {$utilization > 0.70} {
-  fail [format "utilization of the L %.1f%% is over 70%%" [expr {100 * $utilization}]]
-} elseif {!$sized_by_macros && $utilization < 0.45} {
-  fail [format "utilization of the L %.1f%% is under 45%% while the outline follows the cell area" [expr {100 * $utilization}]]
+lassign $utilization_window lowest highest
+if {![info exists ::env(FLOORPLAN_DEF)] || ![file exists $::env(FLOORPLAN_DEF)]} {
+  fail "no floorplan DEF to take the starting utilization from"
 } else {
-  note [format "utilization of the L %.1f%% (%.0f of %.0f um2)%s" [expr {100 * $utilization}] $used $l_area \
-    [expr {$sized_by_macros ? ", outline set by the level macro columns" : ""}]]
+  lassign [l_utilization $::env(FLOORPLAN_DEF)] used area
+  set start [expr {$used / $area}]
+  if {$start < $lowest || $start > $highest} {
+    fail [format "starting utilization of the L %.1f%% (%.0f of %.0f um2) is outside %.0f%% to %.0f%%" \
+      [expr {100 * $start}] $used $area [expr {100 * $lowest}] [expr {100 * $highest}]]
+  } else {
+    note [format "starting utilization of the L %.1f%% (%.0f of %.0f um2), window %.0f%% to %.0f%%" \
+      [expr {100 * $start}] $used $area [expr {100 * $lowest}] [expr {100 * $highest}]]
+  }
+}
+set stages [list placed [file rootname $::env(PLACED_DB)].def]
+if {[info exists ::env(ROUTED_DEF)] && $::env(ROUTED_DEF) ne ""} {
+  lappend stages routed $::env(ROUTED_DEF)
+}
+foreach {stage def_file} $stages {
+  lassign [l_utilization $def_file] used area
+  set utilization [expr {$used / $area}]
+  if {$utilization > 0.70} {
+    fail [format "%s utilization of the L %.1f%% is over its 70%% cap" $stage [expr {100 * $utilization}]]
+  } else {
+    note [format "%s utilization of the L %.1f%% (%.0f of %.0f um2, fill and decap aside), cap 70%%" $stage \
+      [expr {100 * $utilization}] $used $area]
+  }
 }
 
-# macros: inside the L, on their grid, R0 or MY, apart, placed as planned
+# macros: inside the L, on their grid, R0, MY or MX, apart, placed as planned
+set macro_master_db [[ord::get_db] findMaster $macro_master]
 set expected_macros 12
 if {[llength $macros] != $expected_macros} {
   fail "[llength $macros] macros, expected $expected_macros"
@@ -145,8 +198,8 @@ foreach inst $macros {
       fail "$name at $box is outside the north-west quarter"
     }
   } elseif {[string match $level_pattern $name]} {
-    if {$orientation ne "R0"} {
-      fail "$name is $orientation, the level columns want R0"
+    if {$orientation ne "MX"} {
+      fail "$name is $orientation, the level columns want MX"
     }
     if {$bx0 < $xm || $by1 > $ym + 0.001 || $by1 < $ym - [um [$macro_master_db getHeight]] - $macro_grid_y - $macro_stack_gap} {
       fail "$name at $box is not in the top of the south-east quarter"

@@ -68,7 +68,7 @@ define expect_failure
 	@echo "$(1): $$(grep -m 1 "$(2)" $(CASES)/$(1).log)"
 endef
 
-check-scripts-fail:
+check-scripts-fail: $(PLACED)
 	@rm -rf $(CASES)
 	@mkdir -p $(CASES)/clock_tree $(CASES)/xreset $(CASES)/xreset_apb
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
@@ -83,6 +83,8 @@ check-scripts-fail:
 	$(call expect_failure,clock_table,ends early,python3 scripts/check_clocks.py --database $(CLOCK_CASE)/clock_case.def --report $(CASES)/clock_table.rpt slew $(CLOCK_CASE)/truncated_table.tsv)
 	@DEF_FILE=$(CLOCK_CASE)/clock_case.def DB_FILE=$(CASES)/clock_tree/clock_case.odb $(LAYOUT) scripts/def_to_db.tcl > $(CASES)/clock_tree/odb.log 2>&1
 	$(call expect_failure,floorplan,FAIL the die is not an L,(PLACED_DB=$(CASES)/clock_tree/clock_case.odb CHECK_REPORT=$(CASES)/floorplan.rpt $(LAYOUT) scripts/check_floorplan.tcl; status=$$?; cat $(CASES)/floorplan.rpt; exit $$status))
+	@python3 tests/cases/floorplan/old_outline.py $(FLOORPLAN:.odb=.def) > $(CASES)/old_outline.def
+	$(call expect_failure,floorplan_start,FAIL starting utilization of the L,(FLOORPLAN_DEF=$(CASES)/old_outline.def PLACED_DB=$(PLACED) CHECK_REPORT=$(CASES)/floorplan_start.rpt $(LAYOUT) scripts/check_floorplan.tcl; status=$$?; cat $(CASES)/floorplan_start.rpt; exit $$status))
 	$(call expect_failure,slvt_share,SLVT share check failed,python3 scripts/check_slvt_share.py tests/cases/slvt_share/slvt_heavy.v --report $(CASES)/slvt_share.rpt)
 	$(call expect_failure,slvt_netlist,could not run,python3 scripts/check_slvt_share.py tests/cases/slvt_share/missing_comma.v --report $(CASES)/slvt_netlist.rpt)
 	$(call expect_failure,scan_shift,scan shift check failed: chain 3,python3 scripts/check_scan_shift.py tests/cases/scan_shift/scan_case_gate_off.v --top scan_case --work $(CASES)/scan_shift --report $(CASES)/scan_shift.rpt --simulate "$(SIMULATE)" --cells $(CELL_MODELS) --macro-model models/fakeram7_128x64.sv)
