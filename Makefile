@@ -179,6 +179,7 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
+include scripts/reports.mk
 
 # landing checks
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants

@@ -148,27 +148,61 @@ def check_wire(args, report):
         totals[key] = totals.get(key, 0.0) + float(row["length_um"])
     clocks = sorted({row["clock"] for row in rows})
     columns = sorted(layers)
-    report.append(f"{'clock':6} {'part':6} " + " ".join(f"{'M' + str(layer):>9}" for layer in columns) + f" {'total':>10}")
+    table = [f"{'clock':6} {'part':6} " + " ".join(f"{'M' + str(layer):>9}" for layer in columns) + f" {'total':>10}"]
     trunk = 0.0
     trunk_low = 0.0
     for clock in clocks:
         for kind in ("trunk", "leaf"):
             lengths = [totals.get((clock, kind, layer), 0.0) for layer in columns]
-            report.append(f"{clock:6} {kind:6} " + " ".join(f"{length:9.1f}" for length in lengths) + f" {sum(lengths):10.1f}")
+            table.append(f"{clock:6} {kind:6} " + " ".join(f"{length:9.1f}" for length in lengths) + f" {sum(lengths):10.1f}")
             if kind == "trunk":
                 trunk += sum(lengths)
                 trunk_low += sum(length for layer, length in zip(columns, lengths) if layer < TRUNK_LOWEST_LAYER)
+    report.extend(wire_table(rows, totals, clocks, columns) if args.full else table)
     report.append("lengths in um; the trunk is every clock net that drives no register or macro clock pin directly")
     if unrouted:
         raise CheckError(f"{len(unrouted)} clock nets have no routed wire, first {unrouted[0]}")
     if trunk <= 0.0:
         raise CheckError("the clock trunk has no routed wire")
     share = trunk_low / trunk
+    if args.full:
+        for clock in clocks:
+            own = [totals.get((clock, "trunk", layer), 0.0) for layer in columns]
+            own_low = sum(length for layer, length in zip(columns, own) if layer < TRUNK_LOWEST_LAYER)
+            own_share = f"{100 * own_low / sum(own):.1f}%" if sum(own) > 0 else "no trunk wire"
+            report.append(f"{clock} trunk below M{TRUNK_LOWEST_LAYER}: {own_low:.1f} of {sum(own):.1f} um ({own_share})")
+        report.append(f"judged against the limit of {100 * TRUNK_LOW_LAYER_SHARE:.0f}%, over the trunks of all clocks together:")
     report.append(f"trunk below M{TRUNK_LOWEST_LAYER}: {trunk_low:.1f} of {trunk:.1f} um ({100 * share:.1f}%)")
     if share > TRUNK_LOW_LAYER_SHARE:
         return [f"{100 * share:.1f}% of the clock trunk ({trunk_low:.1f} of {trunk:.1f} um) lies below M{TRUNK_LOWEST_LAYER}, "
                 f"limit {100 * TRUNK_LOW_LAYER_SHARE:.0f}%"]
     return []
+
+
+def wire_table(rows, totals, clocks, columns):
+    nets = {}
+    for row in rows:
+        nets.setdefault((row["clock"], row["kind"]), set()).add(row["net"])
+    parts = []
+    for clock in clocks:
+        parts += [(clock, "trunk", [clock], ["trunk"]), (clock, "leaf", [clock], ["leaf"]), (clock, "all", [clock], ["trunk", "leaf"])]
+    parts += [("all", "trunk", clocks, ["trunk"]), ("all", "leaf", clocks, ["leaf"]), ("all", "all", clocks, ["trunk", "leaf"])]
+    layer_names = [f"M{layer}" for layer in columns]
+    header = f"{'clock':6} {'part':6} {'nets':>6} " + " ".join(f"{name:>9}" for name in layer_names)
+    lengths_table = [header + f" {'total':>10} {'below M' + str(TRUNK_LOWEST_LAYER):>9}"]
+    shares_table = [header]
+    for clock, part, part_clocks, kinds in parts:
+        count = sum(len(nets.get((name, kind), ())) for name in part_clocks for kind in kinds)
+        lengths = [sum(totals.get((name, kind, layer), 0.0) for name in part_clocks for kind in kinds) for layer in columns]
+        total = sum(lengths)
+        low = sum(length for layer, length in zip(columns, lengths) if layer < TRUNK_LOWEST_LAYER)
+        share = f"{100 * low / total:8.1f}%" if total > 0 else f"{'-':>9}"
+        lengths_table.append(f"{clock:6} {part:6} {count:6d} " + " ".join(f"{length:9.1f}" for length in lengths)
+                             + f" {total:10.1f} {share}")
+        shares_table.append(f"{clock:6} {part:6} {count:6d} " + " ".join(
+            f"{100 * length / total:8.1f}%" if total > 0 else f"{'-':>9}" for length in lengths))
+    return (["routed length by layer (um)"] + lengths_table + ["", "share of each layer in the row's length"]
+            + shares_table + [""])
 
 
 def main():
@@ -183,6 +217,7 @@ def main():
     slew.add_argument("tables", nargs="+")
     wire = checks.add_parser("wire")
     wire.add_argument("wires")
+    wire.add_argument("--full", action="store_true", help="the whole table: nets, every part and the share of each layer")
     args = parser.parse_args()
 
     report = []

@@ -28,7 +28,7 @@ $(CHECKS)/clocks/%.tsv: $(CLOCK_DB) scripts/measure_clocks.tcl flow/settings.tcl
 	  $(LAYOUT) scripts/measure_clocks.tcl > $(LOGS)/clocks_$*.log 2>&1 || { tail -n 5 $(LOGS)/clocks_$*.log; exit 1; }
 	@mv $@.part $@
 
-$(CHECKS)/clocks/wires.tsv: $(CHECKS)/clocks/func_SS.tsv
+$(CHECKS)/clocks/wires.tsv: $(CHECKS)/clocks/func_SS.tsv ;
 
 check-clock-skew: $(CHECKS)/clocks/func_SS.tsv $(CHECKS)/clocks/func_FF.tsv
 	python3 scripts/check_clocks.py --database "$(CLOCK_DB)" --report $(CHECKS)/clock_skew.rpt skew $^ || { cat $(CHECKS)/clock_skew.rpt; exit 1; }
