@@ -52,8 +52,9 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set level_bottom [expr {$top_y - $macro_height - $macro_stack_gap}]
 # mirrored top to bottom, so each clock pin sits at the macro's foot: from the top corner, the upper macro's
-# clock pin was 46 um of wire from the nearest row, and that wire into the pin's 25 fF gave 58 ps of slew
+# clock pin was 46 um of wire from the nearest row, and that wire into the pin's 25 fF gave 58 ps of slew.
+# Mirrored, the pins fall half an M4 pitch off their tracks, so the macros move down by that much
 foreach {upper lower} $level x $columns {
-  fix_macro $upper $x $top_y MX
-  fix_macro $lower $x $level_bottom MX
+  fix_macro $upper $x [expr {$top_y - $mirror_shift}] MX
+  fix_macro $lower $x [expr {$level_bottom - $mirror_shift}] MX
 }

@@ -55,6 +55,8 @@ set macro_halo_y 1.08
 # the two macros of a column stand one grid step apart: abutting, they left the router shorts at the
 # pins beside their common edge
 set macro_stack_gap 2.16
+# half an M4 pitch: mirrored top to bottom, the level macros' pins sit on tracks only this far below the grid
+set mirror_shift 0.024
 
 # pins
 set pin_depth 0.24
@@ -97,6 +99,8 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
 set clock_skew_target 50
 # well under the 60 ps limit: sharper edges cost a few buffers and gave 15 ps less insertion at 30 ps than at 40
 set clock_slew_target 30
+# the grade's limit on clock paths, at every corner
+set clock_slew_limit 60
 set clock_trunk_layer M5
 set hold_margin 10
 # setup repair aims past 0 on global routes and again on extracted wires, since detailed routing moved setup by up

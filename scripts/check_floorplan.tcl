@@ -185,7 +185,11 @@ foreach inst $macros {
   if {![inside_l $box]} {
     fail "$name at $box is outside the L core"
   }
-  if {![on_grid $bx0 $macro_grid_x] || ![on_grid $by0 $macro_grid_y]} {
+  set grid_y $by0
+  if {$orientation eq "MX"} {
+    set grid_y [expr {$by0 + $mirror_shift}]
+  }
+  if {![on_grid $bx0 $macro_grid_x] || ![on_grid $grid_y $macro_grid_y]} {
     fail "$name at $bx0 $by0 is off the macro grid $macro_grid_x x $macro_grid_y"
   }
   if {[string match $residual_pattern $name]} {
