@@ -22,6 +22,7 @@ SCANNED := $(BUILD)/scan/$(TOP).odb
 CLOCKED := $(BUILD)/cts/$(TOP).odb
 GLOBAL_ROUTED := $(BUILD)/grt/$(TOP).odb
 ROUTED := $(BUILD)/route/$(TOP).odb
+ECO := $(BUILD)/eco/$(TOP).odb
 FINAL := $(BUILD)/final
 LOGS := $(BUILD)/logs
 
@@ -31,7 +32,7 @@ FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/p
 STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/repair.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
 
 .PHONY: synth floorplan place check-floorplan regions picture equivalence early ci-flow clean \
-  scan check-scan cts global-route route finish gds views layout equivalence-final picture-final
+  scan check-scan cts global-route route eco finish gds views layout equivalence-final picture-final
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -40,6 +41,7 @@ scan: $(SCANNED)
 cts: $(CLOCKED)
 global-route: $(GLOBAL_ROUTED)
 route: $(ROUTED)
+eco: $(ECO)
 finish: $(FINAL)/$(TOP).def
 gds: $(FINAL)/$(TOP).gds
 views: $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
@@ -70,8 +72,11 @@ $(STAMPS)/global_route: $(CLOCKED) FORCE
 $(STAMPS)/route: $(GLOBAL_ROUTED) FORCE
 	@sh scripts/stamp.sh $@ $(GLOBAL_ROUTED) flow/route.tcl $(STAGE_SCRIPTS)
 
-$(STAMPS)/finish: $(ROUTED) FORCE
-	@sh scripts/stamp.sh $@ $(ROUTED) flow/finish.tcl $(STAGE_SCRIPTS)
+$(STAMPS)/eco: $(ROUTED) FORCE
+	@sh scripts/stamp.sh $@ $(ROUTED) flow/eco.tcl $(STAGE_SCRIPTS)
+
+$(STAMPS)/finish: $(ECO) FORCE
+	@sh scripts/stamp.sh $@ $(ECO) flow/finish.tcl $(STAGE_SCRIPTS)
 
 $(STAMPS)/gds: $(FINAL)/$(TOP).def FORCE
 	@sh scripts/stamp.sh $@ $(FINAL)/$(TOP).def flow/stream.py
@@ -118,8 +123,14 @@ $(ROUTED): $(STAMPS)/route
 	  || { tail -n 30 $(LOGS)/route.log; exit 1; }
 	@cat $(@D)/figures.rpt
 
+# repair on the extracted routes where timing or a limit misses; with nothing missed the database passes unchanged
+$(ECO): $(STAMPS)/eco
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTED) $(LAYOUT) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/eco.log; exit 1; }
+	@cat $(@D)/eco.rpt
+
 $(FINAL)/$(TOP).def: $(STAMPS)/finish
-	STAGE_DIR=$(FINAL) INPUT_DB=$(ROUTED) $(LAYOUT) flow/finish.tcl > $(LOGS)/finish.log 2>&1 \
+	STAGE_DIR=$(FINAL) INPUT_DB=$(ECO) $(LAYOUT) flow/finish.tcl > $(LOGS)/finish.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/finish.log; exit 1; }
 	@cat $(FINAL)/figures.rpt
 

@@ -6,8 +6,8 @@ CORNERS := SS TT FF
 
 # latest layout products
 latest = $(firstword $(wildcard $(foreach stage,$(1),$(BUILD)/$(stage)/$(TOP).$(2))))
-CLOCK_DB ?= $(call latest,final route cts,odb)
-SCAN_NETLIST ?= $(call latest,final route cts scan,v)
+CLOCK_DB ?= $(call latest,final eco route cts,odb)
+SCAN_NETLIST ?= $(call latest,final eco route cts scan,v)
 FINAL_NETLIST ?= $(BUILD)/final/$(TOP).v
 CLOCK_SPEF ?= $(wildcard $(BUILD)/final/$(TOP).spef)
 

@@ -1,0 +1,405 @@
+source flow/stage.tcl
+set ::clock_tree_built 1
+set_routing_layers -signal $signal_layers
+source grade/long_life_routing.tcl
+set block [ord::get_db_block]
+file delete $out/eco.rpt
+
+# parasitics of the routed wires; the rules hold one RC set, which serves every corner
+proc extract_and_read {spef} {
+  global extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+  read_constraints
+}
+
+# worst slack by corner, and limit violations with scan_mode free as repair_electrical sees them; a figure
+# that is not a number stops the stage
+proc measure {} {
+  set figures {}
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    foreach {check side} {setup -max hold -min} {
+      set slack [worst_slack $side -scene $name]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        error "no $check slack at the $name corner ($slack)"
+      }
+      dict set figures "$check $name" $slack
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  dict set figures fanout [sta::max_fanout_violation_count]
+  dict set figures "clock loads" [tcl::mathop::+ 0 {*}[lmap pins [dict values [slow_clock_loads $::eco_clock_slew]] {llength $pins}]]
+  set_case_analysis 0 [get_ports scan_mode]
+  foreach limit {slew capacitance fanout {clock loads}} {
+    if {![string is integer -strict [dict get $figures $limit]]} {
+      error "no count of $limit violations ([dict get $figures $limit])"
+    }
+  }
+  return $figures
+}
+
+proc misses {figures} {
+  set missed {}
+  dict for {key value} $figures {
+    if {[lindex $key 0] in {setup hold} ? $value < 0 : $value > 0} {
+      lappend missed $key
+    }
+  }
+  return $missed
+}
+
+proc figure_lines {figures} {
+  set lines {}
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    lappend lines [format "  %-4s setup %8.1f ps  hold %8.1f ps" $name \
+      [dict get $figures "setup $name"] [dict get $figures "hold $name"]]
+  }
+  lappend lines [format "  violations: slew %d, capacitance %d, fanout %d" \
+    [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+  lappend lines [format "  clock loads over %.1f ps: %d" $::eco_clock_slew [dict get $figures "clock loads"]]
+  return $lines
+}
+
+# router markers as type and box, so that the ECO's own can be told from those of the input
+proc markers {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach {match type box} [regexp -all -inline {violation type: (\S+)\n[^\n]*\n\s*bbox = ([^\n]+)} $text] {
+    lappend found "$type $box"
+  }
+  if {[llength $found] != [llength [regexp -all -inline {violation type:} $text]]} {
+    error "$file holds markers that could not be read"
+  }
+  return $found
+}
+
+# master, place and signal nets of every instance, to find what the repair changed
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $states
+}
+
+# size, pin shapes and obstructions of a master: a cell swapped to another threshold keeps them, so its
+# wires stay
+proc footprint {name} {
+  global footprints
+  if {[info exists footprints] && [dict exists $footprints $name]} {
+    return [dict get $footprints $name]
+  }
+  set master [[ord::get_db] findMaster $name]
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [$mterm getName] {*}[box_shape $box]]
+      }
+    }
+  }
+  # the implant layers differ between thresholds and hold no wires
+  foreach box [$master getObstructions] {
+    if {[$box isVia] || [[$box getTechLayer] getType] in {ROUTING CUT}} {
+      lappend boxes [list obstruction {*}[box_shape $box]]
+    }
+  }
+  dict set footprints $name [list [$master getWidth] [$master getHeight] [lsort $boxes]]
+  return [dict get $footprints $name]
+}
+
+proc box_shape {box} {
+  set layer [expr {[$box isVia] ? [[$box getTechVia] getName] : [[$box getTechLayer] getName]}]
+  list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# clock nets are left alone by the electrical repair, so a clock net whose loads see too slow an edge is
+# split: a buffer of the driver's size, halfway between the driver and those loads, takes them over
+set eco_clock_slew [expr {0.9 * $clock_slew_limit}]
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc slow_clock_loads {limit} {
+  set loads {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} {
+        dict lappend loads [$net getName] $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+proc split_clock_nets {loads} {
+  global block clock_cells
+  set unit [$block getDbUnitsPerMicron]
+  dict for {name pins} $loads {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set cell [[$driver getMaster] getName]
+    if {$cell ni $clock_cells} {
+      set cell [lindex $clock_cells end-2]
+    }
+    set xs [lmap iterm $pins {[[$iterm getInst] getBBox] xCenter}]
+    set ys [lmap iterm $pins {[[$iterm getInst] getBBox] yCenter}]
+    set x [expr {([[$driver getBBox] xCenter] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $unit}]
+    set y [expr {([[$driver getBBox] yCenter] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $unit}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {sta_pin $iterm}] -location [list $x $y] \
+      -buffer_name eco_clock_buffer -net_name eco_clock_net]
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts "eco: $name split, [llength $pins] loads over [format %.1f $::eco_clock_slew] ps behind a $cell"
+  }
+}
+
+# before
+set spef $out/$top.spef
+extract_and_read $spef
+set before_figures [measure]
+drt::check_drc -output_file $out/drc_before.rpt
+set markers_before [markers $out/drc_before.rpt]
+set missed [misses $before_figures]
+
+set lines {}
+lappend lines "before (input $::env(INPUT_DB), extracted; scan_en free, scan_mode free for the limits)"
+lappend lines {*}[figure_lines $before_figures]
+lappend lines "  router markers [llength $markers_before]"
+lappend lines ""
+
+if {$missed eq ""} {
+  lappend lines "changes" "  nothing to change" ""
+  save_stage $out
+  set after_figures $before_figures
+  set markers_after $markers_before
+  lappend lines "after (layout unchanged, same parasitics)"
+} else {
+  puts "eco: misses in [join $missed {, }]"
+  set before_cells [cell_states $block]
+
+  # each class is repaired only where it misses, so that a clean class is not padded again
+  global_route -start_incremental
+  set clock_loads [slow_clock_loads $eco_clock_slew]
+  if {[dict size $clock_loads]} {
+    split_clock_nets $clock_loads
+    estimate_parasitics -global_routing
+  }
+  if {[dict get $before_figures slew] + [dict get $before_figures capacitance] + [dict get $before_figures fanout] > 0} {
+    repair_electrical
+  }
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $routed_setup_margin
+  }
+  if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  # cells the repair left as they were stay put, so only new, resized and moved cells are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+        && [lrange [dict get $before_cells $name] 0 2] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # nets whose pins are new, gone, resized, moved or wired to another net
+  set after_cells [cell_states $block]
+  set inserted {}
+  set resized {}
+  set resized_alike {}
+  set moved {}
+  set removed {}
+  set touched {}
+  dict for {name state} $after_cells {
+    lassign $state master location orient pins
+    if {![dict exists $before_cells $name]} {
+      lappend inserted "$name $master"
+      foreach net [dict values $pins] {
+        dict set touched $net 1
+      }
+      continue
+    }
+    lassign [dict get $before_cells $name] old_master old_location old_orient old_pins
+    if {$master ne $old_master} {
+      if {[footprint $master] eq [footprint $old_master]} {
+        lappend resized_alike "$name $old_master $master"
+      } else {
+        lappend resized "$name $old_master $master"
+      }
+    }
+    if {$location ne $old_location || $orient ne $old_orient} {
+      lappend moved "$name $old_location $location"
+    }
+    if {[footprint $master] ne [footprint $old_master] || $location ne $old_location || $orient ne $old_orient} {
+      foreach net [concat [dict values $pins] [dict values $old_pins]] {
+        dict set touched $net 1
+      }
+      continue
+    }
+    foreach pin [lsort -unique [concat [dict keys $pins] [dict keys $old_pins]]] {
+      set net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+      set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      if {$net ne $old_net} {
+        dict set touched $net 1
+        dict set touched $old_net 1
+      }
+    }
+  }
+  dict for {name state} $before_cells {
+    if {![dict exists $after_cells $name]} {
+      lappend removed "$name [lindex $state 0]"
+      foreach net [dict values [lindex $state 3]] {
+        dict set touched $net 1
+      }
+    }
+  }
+
+  set rerouted {}
+  set destroyed 0
+  foreach name [lsort [dict keys $touched]] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend rerouted $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  global_route -end_incremental
+
+  # the route can stop on a pin without access point (DRT-1231) on a net that no edit touched; that net's
+  # wires are destroyed too and the route is run again
+  set access_nets {}
+  for {set attempt 1} {1} {incr attempt} {
+    log_begin $out/detailed_route_$attempt.log
+    set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
+    log_end
+    if {!$failed} {
+      break
+    }
+    set channel [open $out/detailed_route_$attempt.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$pins eq "" || $attempt == 3} {
+      error "detailed route stopped in attempt $attempt: $message"
+    }
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]] eq "NULL"
+          || [set net [$iterm getNet]] eq "NULL"} {
+        error "detailed route stopped on pin $pin, which has no net"
+      }
+      puts "eco: $pin has no access point, net [$net getName] is routed again"
+      lappend access_nets [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
+  # the router's patches are lost by extraction, so the layout is written first
+  save_stage $out
+  drt::check_drc -output_file $out/drc_after.rpt
+  set markers_after [markers $out/drc_after.rpt]
+
+  set report [open $out/changes.rpt w]
+  foreach {kind list} [list inserted $inserted resized $resized swapped $resized_alike moved $moved removed $removed rerouted $rerouted \
+      access $access_nets] {
+    foreach entry $list {
+      puts $report "$kind $entry"
+    }
+  }
+  close $report
+
+  set masters {}
+  foreach entry $inserted {
+    dict incr masters [lindex $entry 1]
+  }
+  lappend lines "changes (names in changes.rpt)"
+  lappend lines "  cells inserted [llength $inserted]"
+  dict for {master count} $masters {
+    lappend lines "    $count $master"
+  }
+  lappend lines "  cells resized [llength $resized], swapped to a master of the same footprint [llength $resized_alike]"
+  lappend lines "  cells moved [llength $moved], removed [llength $removed]"
+  lappend lines "  nets rerouted [llength $rerouted] (wires of $destroyed destroyed here, the others new or unwired by the repair)"
+  lappend lines "  nets rerouted for pins without access point [llength [lsort -unique $access_nets]]"
+  lappend lines "  detailed route attempts $attempt"
+  lappend lines ""
+
+  extract_and_read $spef
+  set after_figures [measure]
+  lappend lines "after (extracted again)"
+}
+
+lappend lines {*}[figure_lines $after_figures]
+set new_markers {}
+foreach marker $markers_after {
+  if {$marker ni $markers_before} {
+    lappend new_markers $marker
+  }
+}
+lappend lines "  router markers [llength $markers_after], new [llength $new_markers]"
+set remaining [misses $after_figures]
+if {$remaining ne ""} {
+  lappend lines "" "misses remain: [join $remaining {, }]"
+}
+if {$new_markers ne ""} {
+  lappend lines "" "new router markers"
+  foreach marker $new_markers {
+    lappend lines "  $marker"
+  }
+}
+set report [open $out/eco.rpt w]
+puts $report [join $lines \n]
+close $report
+report_stage $out/figures.rpt
+
+# a stage that leaves misses or new markers stops the flow; its database is set aside under another name, so
+# that make does not take the stage for done
+if {$remaining ne "" || $new_markers ne ""} {
+  file rename -force $out/$top.odb $out/${top}_failed.odb
+  error "eco: see $out/eco.rpt"
+}
