@@ -44,7 +44,7 @@ route: $(ROUTED)
 eco: $(ECO)
 finish: $(FINAL)/$(TOP).def
 gds: $(FINAL)/$(TOP).gds
-views: $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
+views: handoff
 layout: gds views
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -80,9 +80,6 @@ $(STAMPS)/finish: $(ECO) FORCE
 
 $(STAMPS)/gds: $(FINAL)/$(TOP).def FORCE
 	@sh scripts/stamp.sh $@ $(FINAL)/$(TOP).def flow/stream.py
-
-$(STAMPS)/views: $(FINAL)/$(TOP).def FORCE
-	@sh scripts/stamp.sh $@ $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef flow/views.tcl flow/settings.tcl $(CONSTRAINTS)
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS) $(@D)
@@ -139,14 +136,6 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/gds
 	  > $(LOGS)/stream.log 2>&1 || { tail -n 20 $(LOGS)/stream.log; exit 1; }
 	@tail -n 2 $(LOGS)/stream.log
 
-$(FINAL)/$(TOP).sdc: $(STAMPS)/views
-	VIEW=sdc FINAL_DIR=$(FINAL) $(LAYOUT) flow/views.tcl > $(LOGS)/views_sdc.log 2>&1 \
-	  || { tail -n 30 $(LOGS)/views_sdc.log; exit 1; }
-
-$(FINAL)/$(TOP)_%.lib: $(FINAL)/$(TOP).sdc flow/views.tcl
-	VIEW=$* FINAL_DIR=$(FINAL) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
-	  || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
-
 check-scan: $(SCANNED)
 	SCAN_DB=$(SCANNED) CHECK_REPORT=$(BUILD)/scan/check_scan.rpt CHAIN_LIST=$(BUILD)/scan/chains.txt \
 	  $(LAYOUT) scripts/check_scan.tcl > $(LOGS)/check_scan.log 2>&1 || { cat $(BUILD)/scan/check_scan.rpt; exit 1; }
@@ -191,6 +180,7 @@ clean:
 
 include scripts/checks.mk
 include scripts/reports.mk
+include scripts/handoff.mk
 
 # landing checks
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants

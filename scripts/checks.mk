@@ -94,4 +94,5 @@ check-scripts-fail: $(PLACED)
 	@cp -r rtl $(CASES)/xreset_apb/
 	@patch -s -d $(CASES)/xreset_apb -p1 --fuzz=0 < tests/cases/xreset/apb_ready_without_reset.patch
 	$(call expect_failure,xreset_apb,XRESET FAIL,python3 scripts/run_xreset.py --rtl-root $(CASES)/xreset_apb --work $(CASES)/xreset_apb/work --simulate "$(SIMULATE)")
+	$(abstract_cases)
 	@echo "every check failed on its bad input"
