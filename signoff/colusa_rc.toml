@@ -38,12 +38,61 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
-# scan shift at 10 ns: scan ports and the functional ports alike
+# scan shift at 10 ns: the tester's ports take the test environment's budgets, the functional
+# ports the budgets of function
 [[timing.port]]
-name = "*"
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [3.0, 6.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [3.0, 6.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [3.0, 6.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [3.0, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [2.5, 6.2]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "ctx_*"
 modes = ["shift"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "lvl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "cost_*"
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 [[macro]]
 name = "fakeram7_128x64"
