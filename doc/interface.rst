@@ -175,7 +175,10 @@ Context load
      - p1, probability of a 1 in units of 2^-15
 
 ``ctx_ready`` is high only while a block that asked for new contexts waits for
-its set, from the block's first beat until the last word of its set is taken. The rules for discarding words and sets are in :doc:`plan`.
+its set. It rises 2 cycles after the table builder takes the block, which is 4
+cycles after the block's first beat at the earliest and later while the table
+of the block ahead is built (:doc:`plan`, Tables and context sets), and stays
+high until the last word of its set is taken. The rules for discarding words and sets are in :doc:`plan`.
 ``ctx_last`` must be high on the word with index 14 and on no other.
 ``ctx_ready`` is low in the cycle after each word is taken, because the
 inputs are registered before the index is decoded, so a set takes at least 30

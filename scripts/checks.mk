@@ -94,5 +94,12 @@ check-scripts-fail: $(PLACED)
 	@cp -r rtl $(CASES)/xreset_apb/
 	@patch -s -d $(CASES)/xreset_apb -p1 --fuzz=0 < tests/cases/xreset/apb_ready_without_reset.patch
 	$(call expect_failure,xreset_apb,XRESET FAIL,python3 scripts/run_xreset.py --rtl-root $(CASES)/xreset_apb --work $(CASES)/xreset_apb/work --simulate "$(SIMULATE)")
+	@rm -rf $(CASES)/table_bound && mkdir -p $(CASES)/table_bound
+	@cp -r rtl $(CASES)/table_bound/
+	@patch -s -d $(CASES)/table_bound -p1 --fuzz=0 < tests/cases/table_bound/table_wait_late.patch
+	@{ echo +test=contexts; echo +seed=9; echo models/fakeram7_128x64.sv; echo tb/cells/ICGx2_ASAP7_75t_R.sv; \
+	  python3 -c 'import json; print("\n".join("$(CASES)/table_bound/" + name for name in json.load(open("design.json"))["files"]))'; \
+	  echo tb/rc_model_pkg.sv; echo tb/rc_tb_pkg.sv; echo tb/colusa_rc_tb.sv; } > $(CASES)/table_bound/files.f
+	$(call expect_failure,table_bound,table bound: ctx_ready,($(SIMULATE) $(CASES)/table_bound/files.f colusa_rc_tb > $(CASES)/table_bound/simulation.log 2>&1; cat $(CASES)/table_bound/simulation.log; grep -q "^BENCH PASS" $(CASES)/table_bound/simulation.log))
 	$(abstract_cases)
 	@echo "every check failed on its bad input"

@@ -176,6 +176,19 @@ module colusa_rc_tb;
   bit ctx_ready_reported;
   bit ctx_after_index13;
 
+  // table builder, as the ports show it
+  localparam int LOCK_CYCLES = 53;
+  rc_table_job table_jobs [$];
+  rc_table_job ctx_wait_jobs [$];
+  rc_table_job in_job;
+  longint table_base;
+  bit table_base_cut;
+  bit table_fresh;
+  bit table_known;
+  int table_lambda;
+  int table_waits_checked;
+  bit trace_tables;
+
   // outputs
   rc_expect expect_cost [$];
   rc_expect expect_lvl [$];
@@ -275,8 +288,10 @@ module colusa_rc_tb;
     if (!(res_valid === 1'b1 && res_ready === 1'b1)) begin
       return;
     end
+    count_table_beat();
     if (res_first === 1'b1) begin
       if (in_active) begin
+        mark_table_cut();
         blocks_cut++;
         if (in_block.new_ctx) begin
           fail("bench: a block that asked for contexts was cut short");
@@ -296,8 +311,10 @@ module colusa_rc_tb;
       in_config = cfg_core;
       in_beats = 0;
       in_active = 1'b1;
+      start_table_job();
       if (in_block.new_ctx) begin
         ctx_wait_tags.push_back(in_block.tag);
+        ctx_wait_jobs.push_back(in_job);
       end
     end else if (!in_active) begin
       beats_discarded++;
@@ -325,6 +342,11 @@ module colusa_rc_tb;
       fail("ctx_ready did not fall for a cycle after a word with index 13");
     end
     ctx_after_index13 = 1'b0;
+    if (ctx_ready === 1'b1 && ctx_wait_jobs.size() > 0) begin
+      if (ctx_wait_jobs[0].ctx_ready_cycle < 0) begin
+        ctx_wait_jobs[0].ctx_ready_cycle = cycle;
+      end
+    end
     if (ctx_ready === 1'b1 && ctx_wait_tags.size() == 0) begin
       if (!ctx_ready_reported) begin
         fail("ctx_ready high while no block waits for a context set");
@@ -360,6 +382,9 @@ module colusa_rc_tb;
     if (index == 14) begin
       taken_sets.push_back(ctx_collect);
       void'(ctx_wait_tags.pop_front());
+      if (ctx_wait_jobs.size() > 0) begin
+        ctx_wait_jobs.pop_front().set_cycle = cycle;
+      end
       ctx_next_index = -1;
       ctx_sets_taken++;
     end else begin
@@ -397,6 +422,160 @@ module colusa_rc_tb;
     end
   endfunction
 
+  // Table bounds. The builder takes blocks one at a time in block order. A
+  // block is in its bank two cycles after its first beat, or by the third
+  // beat taken from then on when a held read parks it. The half being
+  // written is free once the blocks read after the last user of that half
+  // have filled LOCK_CYCLES cycles of the lanes and sent their cost beats.
+  function automatic void start_table_job();
+    int lambda;
+    bit certain;
+    lambda = in_config.lambda_override ? int'(in_config.lambda) : in_block.lambda;
+    in_job = new(in_block, lambda, cycle);
+    certain = in_job.new_ctx || table_fresh || (table_known && lambda != table_lambda);
+    in_job.may_build = certain || !table_known || lambda != table_lambda;
+    if (certain) begin
+      table_known = 1'b1;
+      table_lambda = lambda;
+      table_fresh = 1'b0;
+    end
+    table_jobs.push_back(in_job);
+  endfunction
+
+  // a cut block may or may not have had its table built
+  function automatic void mark_table_cut();
+    if (in_job == null) begin
+      return;
+    end
+    in_job.cut = 1'b1;
+    if (in_job.may_build) begin
+      table_known = 1'b0;
+    end
+  endfunction
+
+  function automatic void count_table_beat();
+    foreach (table_jobs[i]) begin
+      if (table_jobs[i].taken_cycle < 0 && table_jobs[i].first_cycle < cycle) begin
+        table_jobs[i].beats_seen++;
+        if (table_jobs[i].beats_seen == 3) begin
+          table_jobs[i].taken_cycle = cycle > table_jobs[i].first_cycle + 2 ? cycle : table_jobs[i].first_cycle + 2;
+        end
+      end
+    end
+  endfunction
+
+  // cost beat by which the half that job index writes is free, 0 when no
+  // block has used it since rst_n, -1 while not yet known
+  function automatic longint half_free_cycle(int index);
+    int last_build;
+    int filled;
+    last_build = -1;
+    for (int i = 0; i < index; i++) begin
+      if (table_jobs[i].may_build) begin
+        last_build = i;
+      end
+    end
+    if (last_build < 0) begin
+      return 0;
+    end
+    filled = 0;
+    for (int i = last_build; i < table_jobs.size(); i++) begin
+      if (table_jobs[i].cut) begin
+        continue;
+      end
+      if (table_jobs[i].cost_cycle < 0) begin
+        return -1;
+      end
+      filled += table_jobs[i].samples / S;
+      if (filled >= LOCK_CYCLES) begin
+        return table_jobs[i].cost_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint later(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // builder idle with the block in its bank; a cut ahead costs a cycle for the bank switch
+  function automatic longint table_idle_cycle(int index);
+    longint previous;
+    bit previous_cut;
+    previous = index == 0 ? table_base : table_jobs[index - 1].ready_bound;
+    previous_cut = index == 0 ? table_base_cut : table_jobs[index - 1].cut;
+    if (previous < 0 || table_jobs[index].taken_cycle < 0) begin
+      return -1;
+    end
+    return later(previous, table_jobs[index].taken_cycle) + previous_cut;
+  endfunction
+
+  function automatic void update_table_bounds();
+    rc_table_job job;
+    longint idle;
+    longint start;
+    longint free;
+    foreach (table_jobs[i]) begin
+      job = table_jobs[i];
+      if (job.ready_bound >= 0) begin
+        continue;
+      end
+      idle = table_idle_cycle(i);
+      if (idle < 0 || (job.new_ctx && job.set_cycle < 0)) begin
+        break;
+      end
+      if (job.may_build) begin
+        free = half_free_cycle(i);
+        if (free < 0) begin
+          break;
+        end
+        start = job.new_ctx ? job.set_cycle + 3 : idle + 3;
+        job.ready_bound = later(start, free) + 26;
+      end else begin
+        job.ready_bound = idle + 3;
+      end
+      if (trace_tables) begin
+        $display("table of block tag %02x ready by cycle %0d", job.block.tag, job.ready_bound);
+      end
+    end
+  endfunction
+
+  // ctx_ready for a set rises two cycles after the builder is idle with its block
+  function automatic void check_table_waits();
+    rc_table_job job;
+    longint idle;
+    longint due;
+    foreach (table_jobs[i]) begin
+      job = table_jobs[i];
+      if (!job.new_ctx || job.checked || job.cut) begin
+        continue;
+      end
+      idle = table_idle_cycle(i);
+      if (idle < 0) begin
+        continue;
+      end
+      due = idle + 3;
+      if (job.ctx_ready_cycle >= 0 || cycle > due) begin
+        job.checked = 1'b1;
+        table_waits_checked++;
+        if (job.ctx_ready_cycle < 0 || job.ctx_ready_cycle > due) begin
+          fail($sformatf("table bound: ctx_ready for the set of block tag %02x not high by cycle %0d (first beat at %0d, table ahead ready by %0d, ctx_ready at %0d)",
+                         job.block.tag, due, job.first_cycle, i == 0 ? table_base : table_jobs[i - 1].ready_bound,
+                         job.ctx_ready_cycle));
+        end
+      end
+    end
+    while (table_jobs.size() > 2) begin
+      if (table_jobs[0].ready_bound < 0 || !(table_jobs[0].checked || !table_jobs[0].new_ctx)
+          || table_jobs[1].ready_bound < 0 || !table_jobs[1].may_build) begin
+        break;
+      end
+      table_base = table_jobs[0].ready_bound;
+      table_base_cut = table_jobs[0].cut;
+      void'(table_jobs.pop_front());
+    end
+  endfunction
+
   // outputs may change only at the edge where a clk reset takes effect, unless a beat is offered
   function automatic bit reset_took_effect();
     return clk_in_reset && !clk_was_in_reset;
@@ -431,6 +610,11 @@ module colusa_rc_tb;
     e = expect_cost[0];
     if (lane == 0) begin
       first_cost_cycles.push_back(cycle);
+      foreach (table_jobs[i]) begin
+        if (table_jobs[i].block == e.block) begin
+          table_jobs[i].cost_cycle = cycle;
+        end
+      end
     end
     expected = cost_beat(e.result, lane, e.block.tag);
     if (cost_data !== expected) begin
@@ -576,7 +760,14 @@ module colusa_rc_tb;
     done_blocks.delete();
     done_configs.delete();
     ctx_wait_tags.delete();
+    ctx_wait_jobs.delete();
     taken_sets.delete();
+    table_jobs.delete();
+    in_job = null;
+    table_base = 0;
+    table_base_cut = 1'b0;
+    table_fresh = 1'b1;
+    table_known = 1'b0;
     ctx_next_index = -1;
     ctx_after_index13 = 1'b0;
     expect_cost.delete();
@@ -732,6 +923,8 @@ module colusa_rc_tb;
       advance_model();
       observe_cost();
       observe_levels();
+      update_table_bounds();
+      check_table_waits();
       clk_was_in_reset = clk_in_reset;
     end
     track_clk_reset();
@@ -1932,6 +2125,9 @@ module colusa_rc_tb;
     int seen;
     int taken;
     int broken;
+    int lambda;
+    int held_widths [6] = '{8, 16, 8, 32, 16, 4};
+    int held_heights [6] = '{16, 8, 32, 8, 16, 32};
 
     // one set serves later blocks, across lambda changes
     queue_block_with_set(make_block(8, 8, 22, 300, 1'b1, STYLE_SCREEN), SET_SKEWED);
@@ -2014,6 +2210,22 @@ module colusa_rc_tb;
     queue_block(make_block(16, 16, 24, 600, 1'b0, STYLE_SCREEN));
     queue_block(make_block(4, 32, 24, 2000, 1'b0, STYLE_SCREEN));
     wait_drained();
+    check_block_count();
+
+    // A stopped level port holds the pipeline while a 4x4 block waits with its table ready. The
+    // next block changes lambda, so its table is built in the hold, and the set of the block
+    // after it must be asked for as soon as that block has its bank.
+    foreach (held_widths[k]) begin
+      lambda = 100 + 37 * k;
+      lvl_stall_left = 250 + 20 * k;
+      queue_block(make_block(16, 16, 26, lambda, 1'b0, STYLE_SCREEN));
+      queue_block(make_block(16, 16, 26, lambda, 1'b0, STYLE_SCREEN));
+      queue_block(make_block(held_widths[k], held_heights[k], 26, lambda, 1'b0, STYLE_SCREEN));
+      queue_block(make_block(4, 4, 26, lambda, 1'b0, STYLE_SCREEN));
+      queue_block(make_block(8, 8, 26, lambda + 1, 1'b0, STYLE_SCREEN));
+      queue_block_with_set(make_block(8, 8, 26, lambda + 1, 1'b1, STYLE_SCREEN), SET_SKEWED);
+      wait_drained();
+    end
     check_block_count();
   endtask
 
@@ -2105,6 +2317,7 @@ module colusa_rc_tb;
     end
     rng = new(seed);
     trace_ports = $test$plusargs("trace_ports");
+    trace_tables = $test$plusargs("trace_tables");
     $display("test %s, seed %0d, S = %0d", test_name, seed, S);
 
     limit_ns = 200000.0;
@@ -2133,7 +2346,8 @@ module colusa_rc_tb;
     endcase
     wait_drained();
 
-    $display("%0d blocks coded, %0d clk cycles", blocks_leveled, cycle);
+    $display("%0d blocks coded, %0d clk cycles, %0d set waits held to the table bound", blocks_leveled, cycle,
+             table_waits_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -202,4 +202,39 @@ package rc_tb_pkg;
     int level_errors;
   endclass
 
+  // one block as the table builder takes it, with what bounds its table
+  class rc_table_job;
+    rc_block block;
+    bit new_ctx;
+    bit cut;
+    bit may_build;
+    int lambda;
+    int samples;
+    longint first_cycle;
+    int beats_seen;
+    longint taken_cycle;
+    longint set_cycle;
+    longint cost_cycle;
+    longint ready_bound;
+    longint ctx_ready_cycle;
+    bit checked;
+
+    function new(rc_block block_in, int lambda_in, longint cycle);
+      block = block_in;
+      new_ctx = block_in.new_ctx;
+      cut = 1'b0;
+      may_build = 1'b0;
+      lambda = lambda_in;
+      samples = block_in.width * block_in.height;
+      first_cycle = cycle;
+      beats_seen = 1;
+      taken_cycle = -1;
+      set_cycle = -1;
+      cost_cycle = -1;
+      ready_bound = -1;
+      ctx_ready_cycle = -1;
+      checked = 1'b0;
+    endfunction
+  endclass
+
 endpackage
