@@ -284,6 +284,41 @@ that brings a new set, a block whose lambda differs from the previous block's,
 and the first block after ``rst_n``. It writes the idle half of a
 double-buffered table, and each sample carries the half that it reads.
 
+The builder takes blocks one at a time and in block order. It takes a block in
+the later of two cycles: the one in which the table of the block ahead is
+ready, and the second cycle after the block's first beat is taken. A first beat
+that waits behind a held last read of its bank moves the second one later, but
+never past the cycle in which the third beat from it is taken. A build writes
+the half that the table in use does not, and starts once that half is free: no
+block that reads it is left in the transpose stage, and 53 cycles without a
+pipeline stop have passed since, the time its last samples take to leave the
+lanes. A table is ready 26 cycles after its build starts, and the block's first
+read can follow in the next cycle. When the half is already free, the times
+below hold exactly. Otherwise the build starts in the cycle after the half
+becomes free, if that is later.
+
+.. list-table:: Table ready, in ``clk`` cycles
+   :header-rows: 1
+
+   * - block
+     - build starts
+     - table ready
+   * - same lambda as the block ahead, no set
+     - no build
+     - 3 cycles after the builder takes it
+   * - new lambda, or the first block after ``rst_n``
+     - 3 cycles after the builder takes it
+     - 29 cycles after the builder takes it, 31 after its first beat
+   * - new set
+     - 3 cycles after the set's last word is taken
+     - 29 cycles after the set's last word is taken
+
+``ctx_ready`` rises for a block's set 2 cycles after the builder takes the
+block, so it stays low while the table of the block ahead is being built. The
+last word of a set can be taken 31 cycles after the builder takes the block at
+the earliest, so a block with a new set has its table no earlier than 60
+cycles after the builder takes it.
+
 The context port accepts words only while a block waits for its set. Words are
 discarded until one with index 0 arrives, and a word with index 0 always starts
 a new set, even inside a set. Reserved bits are ignored. A set is taken when its fifteen
@@ -374,7 +409,7 @@ Clocks and test
    * - ``shift``
      - 10 ns
      - 10 ns
-     - ``scan_en = 1``, ``scan_mode = 1``
+     - ``scan_mode = 1`` (``scan_en`` is timed)
 
 The two clocks are asynchronous. Clock gates are ``ICG`` cells behind the
 wrapper ``rc_clock_gate``, with the test enable on ``scan_en``. Each pipeline
@@ -441,6 +476,53 @@ Port delays count from the mean clock arrival at the registers. Every output
 comes from a register, and every input goes to a register before any logic,
 except ``lvl_ready``, which goes to a skid buffer.
 
+In the ``shift`` mode both clocks run at 10 ns. The functional ports face the
+encoder's neighbouring blocks, whose registers shift on the same clocks over
+the wires of function, so they keep the budgets above. The tester reaches
+``scan_in``, ``scan_en``, ``rst_n`` and ``presetn`` through the encoder's pads
+and scan routing, and strobes ``scan_out`` at a pad. Their budgets are derived
+from the test environment that the integration notes assume (section Test
+environment). There the tester drives its inputs 5.0 ns before the shift clocks
+rise at its pins and strobes 1.0 ns before, and the clocks reach the block's
+registers 1.0 to 2.0 ns after the tester's clock pin.
+
+An input's latest change adds the tester's skew, the input pad and the top's
+routing at their slowest, counted from the earliest clock. Its earliest change
+takes them at their fastest, counted from the latest clock. An output must
+leave room for the routing, the output pad and the tester's skew ahead of the
+strobe, counted from the latest clock, and it may change again as soon as the
+strobe has passed. ``scan_en`` reaches the registers and clock gates of both
+domains, so it is timed against each clock.
+
+.. list-table:: Port budgets in the ``shift`` mode, from the mean clock arrival
+   :header-rows: 1
+
+   * - ports
+     - delay
+     - least
+     - most
+     - from
+   * - ``scan_in[7:0]``, ``scan_en``, ``rst_n``, ``presetn``
+     - input
+     - 3.0 ns
+     - 6.0 ns
+     - 5.0 - 0.5 + 0.3 + 0.2 - 2.0 and 5.0 + 0.5 + 0.8 + 0.7 - 1.0
+   * - ``scan_out[7:0]``
+     - output
+     - 2.5 ns
+     - 6.2 ns
+     - 1.0 - 0.5 + 1.0 + 0.2 + 0.8 and 1.0 + 0.5 + 2.0 + 0.7 + 2.0
+   * - ``res_*``, ``ctx_*``, ``lvl_*``, ``cost_*``, ``apb_*``
+     - both
+     - 0
+     - as in ``func``
+     - the same paths as in function
+
+This leaves the block 4.0 ns of the period from a tester input to its first
+register and 3.8 ns from its last register to ``scan_out``. Chains 0 to 6 count
+from ``clk`` and chain 7 from ``pclk``. In ``shift`` a crossing between the
+clocks is bounded by one ``clk`` period, 10 ns, as in function.
+
 Floorplan
 ---------
 
@@ -449,38 +531,94 @@ coder. Residual input and APB enter on the west edge, the context port and the
 level port sit on the notch's inner edges, and the cost port leaves on the south
 edge.
 
-.. list-table:: Area at 52% utilization
+The 52% is the starting utilization: the synthesized netlist with its flops
+counted at the size of their scan twins, its taps and the twelve macros, over
+the L's core, before placement, the tree and repair add cells. The outline is
+fixed at the frozen netlist (RTL freeze at commit ``e91660d``) and written as
+numbers into the floorplan settings.
+
+.. list-table:: Outline at 52% starting utilization
    :header-rows: 1
 
    * - item
      - value
-   * - cells after the tree (estimate)
-     - 58,000 x 0.167 um2 = 9,700 um2
+   * - cells, flops at scan size
+     - 16,359 um2
+   * - taps
+     - 108 um2
    * - macros
-     - 12 x 361 um2 = 4,330 um2
+     - 12 x 361 um2 = 4,334 um2
    * - L core at 52%
-     - about 27,000 um2, in a box of about 232 x 155 um
+     - 40,002 um2, three quarters of a 1.5:1 box of about 282.9 x 188.6 um
+   * - core box, snapped to two sites and two rows
+     - 283.716 x 189.0 um, from (2.16, 2.16) to (285.876, 191.16), sized with
+       an estimate of 230 um2 of taps
+   * - L core as built
+     - 40,217 um2, starting utilization 51.7%
+   * - die
+     - 288.036 x 193.32 um (55,683 um2), margin 2.16 um
+   * - notch corner
+     - (146.178, 98.82), the north-east corner of the die being the notch's
    * - each quarter
-     - about 116 x 77.5 um
+     - 141.858 x 94.5 um
 
-At RTL freeze (commit ``e91660d``, after ``5cc6344`` and one change that the
-sign-off's RTL check called for) the routed layout ``route-s4c`` holds
-20,583 um2 of cells (153,739 instances, taps and fill aside) and 4,334 um2 of
-macros. Sized for 52% of the L's core with the tree's growth (1.16 times the
-synthesized cell area of 16,359 um2), the L's core box is 299.5 x 199.8 um
-and the die 303.8 x 204.1 um, with the notch from (154.1, 104.2) to the
-north-east corner.
+The floorplan check holds the starting utilization to 51% to 53% and reports the
+placed and routed figures beside it against a cap of 70%.
 
 The residual macros stand as two columns of two against the west edge of the
-north-west quarter, with the input registers, the transpose, the APB registers,
-the table builder and the first half of the quantizer beside them. The
-quantizer's slices lie side by side along x above the lanes, and each lane is a
-row of its S decision units under them (TS, then horizontal, then vertical), so
-that unit k of every lane sits under slice k and the wire from unit k to unit
-k + 1 is short. The eight level macros stand in the top of the south-east
-quarter as four columns of two, with pins facing west and a channel of about
-8 um each. The lanes' deskew and sums, the level writes and the cost output fill
-the quarter below them. The outline is redrawn from the first placed netlist.
+north-west quarter, with pins facing the channel between them. The eight level
+macros stand in the top of the south-east quarter as four columns of two, with
+pins facing west into a channel of about 8 um each. They are mirrored top to
+bottom, so that each clock pin lies at the macro's foot. From the top corner,
+the upper macro's clock pin was 46 um of wire from the nearest row, and that
+wire into the pin's 25 fF load gave 58 ps of slew (run ``route-s4c``).
+
+The units are placed without fences. At S = 4 the lanes come to about 4,100 um2
+each after placement and the quantizer to about 1,000 um2, so no quarter can
+take the three lanes' decision units with half the quantizer (82% to 98% of its
+free rows after routing). The plan puts the quantizer, the transpose, the
+APB registers and the table builder in the north-west quarter beside the
+residual macros, two lanes in the south-west quarter and the third lane in the
+south-east quarter with the level writes and the cost output, under the level
+macros. The free rows by quarter, and where the placer put each unit at the
+first placement on this outline (run ``place-s4d``, ``make regions``), are:
+
+.. list-table:: Utilization by quarter after placement (run ``place-s4d``)
+   :header-rows: 1
+
+   * - quarter
+     - free rows
+     - cells and taps
+     - utilization
+     - main units
+   * - north-west
+     - 11,009 um2
+     - 6,382 um2
+     - 58.0%
+     - transpose, two thirds of the quantizer, half of the table builder, a third
+       of the horizontal and vertical lanes
+   * - south-west
+     - 13,406 um2
+     - 8,113 um2
+     - 60.5%
+     - most of the vertical lane, half of the horizontal lane, a third of the TS
+       lane
+   * - south-east
+     - 8,628 um2
+     - 5,071 um2
+     - 58.8%
+     - most of the TS lane, the level writes, part of the cost output
+
+The placer took the TS lane for the south-east quarter, where the plan drew the
+vertical lane. Both BDPCM lanes then share the south-west quarter, and the
+quarters stand within 2.5 points of each other.
+
+Routed cells fill about 63% of the free rows, and the lanes more locally, where
+setup repair adds buffers. Global placement therefore aims at a density of 0.70.
+On the first placement at 0.60, legalization cost 90 ps of setup (from -52 to
+-142 ps before repair). At 0.70 it cost 5 ps on the same outline and 22 ps once
+the level macros were mirrored. One cell site of padding on every cell cost
+65 ps ahead of legalization and was not kept.
 
 Power comes in on M9 and M8 straps over the whole L, down to the M1 and M2
 rails and to the macros' M4 supply pins. At least two straps of each net cross
