@@ -197,5 +197,5 @@ ci: function-signoff ci-flow check-scripts-fail
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
-	$(MAKE) -k checks report-setup report-clock-wire THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k checks report-setup report-clock-wire report-scan-enable THREADS=$(THREADS) || status=1; \
 	exit $$status

@@ -4,11 +4,11 @@ REPORT_SPEF ?= $(FINAL)/$(TOP).spef
 REPORT_DEF ?= $(FINAL)/$(TOP).def
 PIN_TABLE ?= doc/pins.rst
 
-.PHONY: reports report-setup report-clock-wire pin-table
+.PHONY: reports report-setup report-clock-wire report-scan-enable pin-table
 
 # one layout session at a time
 .NOTPARALLEL: reports
-reports: report-setup report-clock-wire pin-table
+reports: report-setup report-clock-wire report-scan-enable pin-table
 
 # setup in function at the slow corner, with the grade's derates and with on-chip variation alone
 report-setup:
@@ -28,3 +28,13 @@ report-clock-wire: $(CHECKS)/clocks/wires.tsv
 # the block's pins for the integration notes
 pin-table:
 	python3 scripts/pin_table.py $(REPORT_DEF) --output $(PIN_TABLE)
+
+# the scan enable's tree in shift: its slew and the slack of its paths, at SS and FF
+report-scan-enable:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@for corner in SS FF; do \
+	  REPORT_CORNER=$$corner REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_FILE=$(REPORTS)/scan_enable_$$corner.rpt \
+	    $(LAYOUT) scripts/scan_enable_report.tcl > $(LOGS)/report_scan_enable_$$corner.log 2>&1 \
+	    || { tail -n 5 $(LOGS)/report_scan_enable_$$corner.log; exit 1; }; \
+	  cat $(REPORTS)/scan_enable_$$corner.rpt; \
+	done
