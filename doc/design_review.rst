@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice by reading, against the requirements and the
-locked limits. Each finding below came with a failing case. The table gives the fix now in the specification, or the
+locked limits, and the first signed-off layout once more. Each finding below came with a failing case. The table gives the fix now in the specification, or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument.
 
@@ -167,3 +167,102 @@ Second review
        index 0, sets out of order and sets with another block's tag are
        discarded.
      - ``contexts`` (stale tail and wrong-tag set)
+
+Review of the outline and the first signed-off layout
+-----------------------------------------------------
+
+The layout of run ``route-s4c`` and its records were read against the
+requirements after the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The outline was sized for 52% of the cells after the tree's growth, so
+       the starting utilization was 46.4%.
+     - serious
+     - The outline is fixed at 52% starting utilization (51.7% built) and
+       written as numbers in the floorplan settings.
+     - floorplan check, which takes the start from the floorplan stage and
+       fails outside 51% to 53% (its bad input moves the rows back to the old
+       outline); whole sign-off of ``route-s4d``
+   * - O2
+     - On the smaller outline the south-west quarter could not hold three
+       lanes' decision units and half the quantizer (82% to 98% of its free
+       rows after routing).
+     - serious
+     - The region plan puts the quantizer and front end north-west, two lanes
+       south-west and one lane with the level writes and cost output
+       south-east.
+     - ``make regions`` at the first placement of ``place-s4d``: 58.0%,
+       60.5% and 58.8% of the quarters' free rows
+   * - O3
+     - Routed cells fill about 63% of the free rows against a placement
+       density of 0.60, and legalization cost 90 ps of setup.
+     - minor
+     - Global placement aims at 0.70; padding was tried and dropped.
+     - setup before and after legalization in ``runs/route_s4d.rst``
+   * - O4
+     - The worst clock-path slew was 58.0 ps at a level macro's clock pin, 46 um
+       of wire from its leaf buffer.
+     - minor
+     - The level macros are mirrored so their clock pins face the rows, and the
+       ECO stage splits a clock net whose loads see more than 54 ps.
+     - own clock slew check of ``route-s4d``, 53.6 ps worst
+   * - O5
+     - The README put power on M8 and M9, but the grid also has straps on M5,
+       M6 and M7.
+     - minor
+     - The specification gives the reason for the lower straps and the tracks
+       they take, and the README's layer row says what each layer carries.
+       The requirements name M8 and M9 for power, and the straps below stay.
+     - sign-off's drop check and ``scripts/grid_tracks.py`` on ``route-s4d``
+   * - O6
+     - A mutant that only delayed table builds survived, because nothing bound
+       the build time.
+     - minor
+     - The specification bounds the time to a ready table, and the testbench
+       checks each build against it from the ports.
+     - mutant caught in sign-off's mutant check; bad input
+       ``tests/cases/table_bound`` in ``make check-scripts-fail``
+   * - O7
+     - ``scan_en`` was held at 1 in shift, so its tree to every scan flop was
+       timed in no mode.
+     - minor
+     - ``scan_en`` is free in shift and timed from its input budget on both
+       clocks.
+     - sign-off's slack and electrical checks in shift; ``make
+       report-scan-enable``
+   * - O8
+     - Shift budgets of 0.35 ns on every port had no source.
+     - minor
+     - The tester's ports take budgets derived from the test environment in
+       the integration notes; the functional ports keep those of function.
+     - sign-off's sdc and slack checks in shift
+   * - O9
+     - Figures that rest on the SRAM's typical-only view were not marked.
+     - minor
+     - The README, the run records and the specification mark them as
+       estimates.
+     - reading of the documents
+   * - O10
+     - The interface notes said ``ctx_ready`` rises with the block's first
+       beat; the RTL raises it 4 cycles later at the earliest.
+     - minor
+     - The interface notes give the cycle from the specification's bound.
+     - testbench table bound check
+   * - O11
+     - The timing model carried the grade's derates on its check arcs only, so
+       its clock-to-output arcs were about 10% fast, and the abstract blocked
+       the notch.
+     - serious
+     - The slow and fast views take the timer's derated delays, and the
+       abstract's obstructions are drawn over the L alone.
+     - ``make check-liberty`` and ``make check-abstract`` (its bad inputs in
+       ``make check-scripts-fail``)

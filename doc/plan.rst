@@ -447,6 +447,10 @@ Folding aging into the late derate is conservative for hold by 6% of the
 capture clock's unshared path, and is used instead of a second hold analysis.
 Hold is checked at SS and FF.
 
+The macros have a typical timing view only, which serves every corner with the
+derates above. Figures that rest on it are estimates: every path into or out of
+a macro, hold at FF on the macros' pins, and the macros' share of the power.
+
 Timing budgets
 --------------
 
@@ -616,11 +620,52 @@ quarters stand within 2.5 points of each other.
 Routed cells fill about 63% of the free rows, and the lanes more locally, where
 setup repair adds buffers. Global placement therefore aims at a density of 0.70.
 On the first placement at 0.60, legalization cost 90 ps of setup (from -52 to
--142 ps before repair). At 0.70 it cost 5 ps on the same outline and 22 ps once
-the level macros were mirrored. One cell site of padding on every cell cost
-65 ps ahead of legalization and was not kept.
+-142 ps before repair). At 0.70 it cost 5 ps on the same outline, and 1.5 ps
+on the final floorplan with the level macros mirrored (run ``route-s4d``). One
+cell site of padding on every cell cost 65 ps ahead of legalization and was
+not kept.
 
-Power comes in on M9 and M8 straps over the whole L, down to the M1 and M2
-rails and to the macros' M4 supply pins. At least two straps of each net cross
-every macro, because a single via stack to one pin would drop about half of the
-2% budget at 3 mW a macro.
+Power comes in on the block's M9 supply pins and runs down a mesh of straps on
+M9, M8, M7, M6 and M5 to the M1 and M2 rails and to the macros' M4 supply pins.
+The requirements name M8 and M9 for power, and the grid also has straps on M5
+to M7 for the following reason. The rails, the macros' supply bars and M8 all
+run horizontally, so only vertical straps can tap them. M5 is the lowest
+vertical layer above M3, which carries the most signal wire, and at a pitch of
+5.4 um it taps every rail within 2.7 um through a stack of three vias and
+crosses each macro (16.7 um wide) with three or four straps of each net. A
+single via stack to one macro pin would drop about half of the 2% budget at
+3 mW a macro. M6 and M7 carry the current from that pitch up to the M8 and M9
+straps at 10.8 um, with room for arrays of cuts (4 x 7 on V6, 21 x 7 on V7),
+where a stack from M5 straight to M8 would be held to the 0.12 um width of the
+M5 strap at every level.
+
+.. list-table:: Supply grid, and the signal tracks it takes over the core (run ``route-s4d``, ``scripts/grid_tracks.py``)
+   :header-rows: 1
+
+   * - layer
+     - straps (width, spacing, pitch)
+     - tracks taken
+   * - M1, M2
+     - rails, 18 nm, on every row edge
+     - 11.7% of M2
+   * - M3, M4
+     - none (via stacks from the rails to M5)
+     - 0.6%, 0.9%
+   * - M5
+     - 0.12 um, 0.072 um, 5.4 um
+     - 9.0%
+   * - M6
+     - 0.288 um, 0.096 um, 5.4 um
+     - 15.8%
+   * - M7
+     - 0.544 um, 0.224 um, 10.8 um
+     - 13.5%
+   * - M8, M9
+     - 1.6 um, 1.6 um, 10.8 um; supply pins on M9
+     - no signal routing
+
+The clock trunks share M5 and M6 with the grid. Fed at its M9 pins, the grid of
+run ``route-s4d`` drops 1.33% (9.3 mV) on VDD and 1.08% (7.5 mV) on VSS
+against the limit of 2%, with the workload's power at TT (111.4 mW, of which
+the macros' 70.0 mW is an estimate from their typical view). The drop of the
+top's bumps and grid comes on top of these figures.

@@ -103,13 +103,66 @@ picoseconds.
      - 356 router markers
      - 106,685 synthesized, 153,739 placed
      - 20,583 (cells)
+   * - ``place-s4d``
+     - ahead of ``8917104``, level macros not mirrored, density 0.60
+     - detailed placement on the outline at 52% starting utilization
+     - -142.5 legalized, +37.6 after repair
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 106,685 synthesized
+     - 19,681 (cells and taps)
+   * - ``place-s4d-pad``
+     - ahead of ``8917104``, density 0.70 with one site of padding
+     - detailed placement
+     - -120.2 legalized, +31.9 after repair
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 106,685 synthesized
+     - 20,176 (cells and taps)
+   * - ``place-s4d-70``
+     - ahead of ``8917104``, density 0.70
+     - detailed placement
+     - -39.7 legalized, +30.2 after repair
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 106,685 synthesized
+     - 19,977 (cells and taps)
+   * - ``route-s4d-mx``
+     - ``8917104``, level macros mirrored on the row grid
+     - failed at detailed routing: no access point for 1,104 macro pins
+     - +22.7 (SS) at global route
+     - 0.0
+     - +22.6 (SS), +10.1 (FF) at global route
+     - 1 track on 1 gcell edge
+     - not run
+     - 106,685 synthesized, 152,592 at global route
+     - 20,286 (cells)
+   * - ``route-s4d``
+     - ``c140951``
+     - detailed routing, ECO stage, fill, GDS and views
+     - +19.0 (SS), +241.9 (FF)
+     - 0.0
+     - +26.3 (SS), +11.9 (FF)
+     - none
+     - 356 router markers
+     - 106,685 synthesized, 151,484 placed
+     - 20,078 (cells)
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
-run) and :doc:`route_s4c` (the clock tree trials, the RTL loop, runs
-``route-s4b`` and ``route-s4c`` and their sign-off runs).
+run), :doc:`route_s4c` (the clock tree trials, the RTL loop, runs
+``route-s4b`` and ``route-s4c`` and their sign-off runs) and :doc:`route_s4d`
+(the outline at 52% starting utilization, the placement density, the level
+macros' clock pins, the ECO stage and its sign-off runs).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
---record`` wrote it from the whole sign-off run on ``route-s4c``, and the
+--record`` wrote it from the whole sign-off run on ``route-s4d`` (run
+``so-d2``), and the
 record check of later runs compares against it.
