@@ -2,68 +2,221 @@ Integration notes
 =================
 
 Colusa-RC is delivered as one hardened block, ``colusa_rc``, for the encoder's
-top level. This note gives what the top needs beyond the ports and registers
-of :doc:`interface`.
+top level. These notes describe the released layout (README, Release 1.0) and
+give what the top needs beyond the ports and registers of :doc:`interface`.
 
-Outline and pins
-----------------
+Outline
+-------
 
-The die is an L, a 1.5:1 box with its north-east quarter left out for the
-entropy coder. The outline follows the netlist's area, so its size is set again
-by every run of the floorplan stage (``build/colusa_rc/floorplan/outline.rpt``).
-At the placement recorded as ``place-s4`` the die was 303.0 x 203.6 um with
-the notch's corner at (153.7, 104.0).
+The die is an L, a 1.5:1 box whose north-east quarter is left to the entropy
+coder. The outline is fixed and does not follow the netlist.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - edge
-     - layer
-   * - ``res_*``, ``rst_n``, ``presetn``, ``apb_*``, ``scan_*``
-     - west
-     - M4
-   * - ``clk``, ``pclk``
-     - west
-     - M6
-   * - ``ctx_*``
-     - west side of the notch
-     - M4
-   * - ``lvl_*``
-     - floor of the notch
-     - M5
-   * - ``cost_*``
-     - south, under the south-east quarter
-     - M5
+   * - item
+     - value
+   * - die box
+     - 288.036 x 193.32 um (55,683 um2)
+   * - die polygon
+     - (0, 0), (288.036, 0), (288.036, 98.82), (146.178, 98.82),
+       (146.178, 193.32), (0, 193.32)
+   * - notch corner
+     - (146.178, 98.82), the notch running to the die box's north-east corner
+   * - core
+     - the L inside a margin of 2.16 um, box (2.16, 2.16) to (285.876, 191.16)
 
-Supply pins are VDD and VSS on M9. The block routes signals on M1 to M7 and
-uses M8 and M9 for its grid, so the top can cross it on M8 and M9 only with
-its own supply straps.
+The LEF abstract describes the L. Its obstructions cover the L's two
+rectangles on every layer and stop short of the notch, and the pins on the
+notch's edges are open to the notch, so the entropy coder may place cells and
+route up to the notch's edges.
 
-Clocks and resets
------------------
+Pins
+----
 
-``clk`` and ``pclk`` are asynchronous to each other. Port budgets count from
-the mean clock arrival at the block's registers, so the top's clock
-distribution must deliver ``clk`` at the block's pin with the latency that the
-block's timing view states. ``rst_n`` and ``presetn`` may be driven
-asynchronously. Each must be held low for at least four rising edges of its own
-clock with the clock running.
+Signal pins reach 0.24 um into the die from its edge. The ``res_*``, APB,
+reset and scan pins sit on the west edge on M4 and the clocks on M6. The
+context port lies on the notch's west edge on M4 and the level port on the
+notch's floor on M5. The cost port leaves on the south edge under the
+south-east quarter on M5.
+
+.. include:: pins.rst
+
+The block uses M1 to M7 for signals, M5 and M6 for its clock trunks, and M5 to
+M9 for its supply grid. Its supply pins are the M9 straps of VDD and VSS,
+1.6 um wide at a pitch of 10.8 um, over the whole L. The top routes no signal
+over the block, and joins its own supply to the block's M9 straps. The drop inside the block, fed at its M9 pins, is
+1.33% on VDD and 1.08% on VSS in the release run. The drop of the top's bumps
+and grid adds to it.
+
+Clocks
+------
+
+``clk`` (1.0 ns) and ``pclk`` (10 ns) are asynchronous to each other. Port
+budgets count from the mean clock arrival at the block's registers, not from
+the clock pin. The timing views carry the block's own tree as clock tree
+paths (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk`` and
+``pclk``) and count it into every arc. In the slow view, the latest ``clk``
+path to a register takes 318 to 351 ps and the latest ``pclk`` path 64 to
+95 ps, over the tables' range of slew at the clock pin. The top balances its tree to the block's clock pins with these
+latencies.
+
+The slow Liberty already carries the grade: its delay tables are the timer's
+figures with the long-life derates at SS. A top that sources the grade script
+must exempt the block's arcs from it, with ``set_timing_derate -cell_delay
+-late 1.0`` and ``-early 1.0`` on ``[get_lib_cells */colusa_rc]``, or the
+derates count twice. The comparison below, from ``make check-liberty`` on the
+released layout, shows one arc of each kind against the timer. The setup arc
+is an independent comparison. The clock-to-output tables are written from the
+timer's derated delays, because the timing model leaves the derates off its
+delay arcs, so that row shows the rewrite took effect. The check holds every
+point it reads to 2 ps.
+
+.. list-table:: Slow Liberty against the timer at SS with the grade (ps)
+   :header-rows: 1
+
+   * - arc
+     - Liberty
+     - timer with the grade
+     - timer without derates
+   * - ``res_data[0]`` setup to ``clk``, rise, clock and data edges of 0 ps
+     - -46.76
+     - -46.76
+     - -74.14
+   * - ``clk`` to ``lvl_data[0]``, rise, clock edge of 0 ps, no outside load
+     - 459.38
+     - 459.38
+     - 414.80
+
+The timing model keeps no exception that has ``-through`` or ``-to``, so the
+clock-crossing bounds between ``clk`` and ``pclk`` are not in it, and a port
+path that crosses the clocks is timed tighter in the model than in the block.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+may be asserted asynchronously, alone or with the other, and must be held low
+for at least four rising edges of its own clock with that clock running. The
+reset takes effect at the fourth rising edge after the input falls, and every
+output is known from that edge on (:doc:`plan`, Reset).
 
 Test
 ----
 
 ``scan_en`` and ``scan_mode`` are both 0 in function. In test, ``scan_mode`` =
 1 takes the resets straight from ``rst_n`` and ``presetn``, and ``scan_en`` = 1
-shifts eight chains at 100 MHz: ``scan_in[6:0]`` to ``scan_out[6:0]`` on
-``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``pclk``. The chains contain
-scan flops with an inverting output, so a chain may invert its data, and the
-chains' lengths and polarity are given by the stitching report of the flow.
+shifts eight chains at 100 MHz. The scan flops have an inverting output, so
+some chains invert their data.
 
-Hand-off views
+.. list-table:: Scan chains of the released layout
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - data at ``scan_out`` against ``scan_in``
+   * - 0, 1
+     - ``clk``
+     - 2,529 each
+     - inverted
+   * - 2 to 6
+     - ``clk``
+     - 2,530 each
+     - as shifted in
+   * - 7
+     - ``pclk``
+     - 139
+     - inverted
+
+The synchronizers' stages stay out of the chains (20 flops).
+
+Test environment
+----------------
+
+The block's budgets in the ``shift`` mode assume the test environment below.
+Each figure is an assumption of the integration, not a measurement, and the
+top must be checked against it. The tester runs a cycle of 10 ns. It drives
+``scan_in``, ``scan_en``, ``rst_n`` and ``presetn`` at the start of the cycle,
+raises both shift clocks 5.0 ns into it, and strobes ``scan_out`` at 4.0 ns.
+The top connects the tester's pins to the block's ports through its pads and
+scan routing with no register between, and in test it drives ``clk`` and
+``pclk`` of every block from the tester's clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - least
+     - most
+   * - tester's drive and strobe against its clock pin
+     - -0.5 ns
+     - +0.5 ns
+   * - shift clock from the tester's pin to the block's registers (pad, the
+       top's tree, the block's own tree)
+     - 1.0 ns
+     - 2.0 ns
+   * - input pad
+     - 0.3 ns
+     - 0.8 ns
+   * - output pad into the tester's load
+     - 0.8 ns
+     - 2.0 ns
+   * - the top's scan routing between a pad and the block's pin, each way
+     - 0.2 ns
+     - 0.7 ns
+
+With these, the block sees its tester inputs change from 3.0 to 6.0 ns after
+the mean clock arrival at its registers, and must deliver ``scan_out`` within
+3.8 ns of that arrival (:doc:`plan`, Timing budgets). The functional ports face
+the neighbouring blocks, whose registers shift on the same clocks, so they keep
+their function budgets in test. A top that registers the scan ports,
+compresses the chains, or moves the drive or the strobe must derive the
+budgets again.
+
+SRAM macros
+-----------
+
+The twelve ``fakeram7_128x64`` macros come from the kit with a LEF, a typical
+Liberty view and a behavioural model, and no layout. The block's GDS therefore
+holds each of them as an empty reference, and the chip's GDS merge must supply
+the macro's layout under the same cell name. Every timing figure that involves
+a macro pin rests on the typical view, derated by 1.166 late and 0.90 early at
+every corner, and is an estimate: paths into and out of the macros, hold at FF
+on macro pins, and the macros' 70 mW of the power figure. Their clock pins are
+on the tree like the registers' and count in its skew.
+
+Views
+-----
+
+``make handoff`` builds every view from the final database into
+``build/colusa_rc/handoff``. Nothing of it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``colusa_rc.gds``
+     - the layout, the macros as empty references
+   * - ``colusa_rc.lef``
+     - the abstract of the L
+   * - ``colusa_rc.v``
+     - the netlist, fill and taps left out
+   * - ``colusa_rc.spef``
+     - the parasitics of the final layout
+   * - ``colusa_rc_func.sdc``, ``colusa_rc_shift.sdc``
+     - the constraints of each mode as timed behind the tree
+   * - ``colusa_rc_slow.lib``, ``colusa_rc_fast.lib``
+     - timing views at SS with the grade's derates and at FF, each written
+       alone
+   * - ``long_life.tcl``
+     - the grade script
+
+Not signed off
 --------------
 
-The views (GDS, LEF abstract, Liberty at the derated slow corner, netlist,
-SPEF and SDC) are built by the flow's final stage from a routed database, with
-the grade script ``grade/long_life.tcl``. The routed database does not exist
-yet, so no view has been built.
+Every item of the block is signed off at release 1.0, and nothing is left in
+``signoff/pending``. Two limits of the hand-off remain: the SRAM figures named
+above are estimates, and the timing views carry no clock-crossing exception.
+The shift budgets hold only in the test environment assumed above.

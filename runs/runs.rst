@@ -153,13 +153,25 @@ picoseconds.
      - 356 router markers
      - 106,685 synthesized, 151,484 placed
      - 20,078 (cells)
+   * - ``release-1.0``
+     - ``5038d85``, clean checkout, empty build folder
+     - ``make signoff``: every stage, sign-off, own checks and reports
+     - +19.0 (SS), +241.9 (FF); sign-off +27.9
+     - 0.0
+     - +26.3 (SS), +11.9 (FF); sign-off +11.7
+     - none
+     - 356 router markers; sign-off DRC clean
+     - 106,685 synthesized, 151,484 placed
+     - 20,078 (cells)
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
 run), :doc:`route_s4c` (the clock tree trials, the RTL loop, runs
-``route-s4b`` and ``route-s4c`` and their sign-off runs) and :doc:`route_s4d`
+``route-s4b`` and ``route-s4c`` and their sign-off runs), :doc:`route_s4d`
 (the outline at 52% starting utilization, the placement density, the level
-macros' clock pins, the ECO stage and its sign-off runs).
+macros' clock pins, the ECO stage and its sign-off runs) and
+:doc:`release_1_0` (the release run from a clean checkout, with the setup
+report and the clock wire table).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
