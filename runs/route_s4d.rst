@@ -1,5 +1,5 @@
 Closure on the outline at 52% starting utilization
-=================================================
+==================================================
 
 The outline of run ``route-s4c`` was sized for 52% of the cells after the
 tree's growth and so started at 46.4%. This record covers the fixed outline at
