@@ -45,9 +45,9 @@ south-east quarter on M5.
 The block uses M1 to M7 for signals, M5 and M6 for its clock trunks, and M5 to
 M9 for its supply grid. Its supply pins are the M9 straps of VDD and VSS,
 1.6 um wide at a pitch of 10.8 um, over the whole L. The top routes no signal
-over the block, and joins its own supply to the block's M9 straps. The drop inside the block, fed at its M9 pins, is
-1.33% on VDD and 1.08% on VSS in the release run. The drop of the top's bumps
-and grid adds to it.
+over the block, and joins its own supply to the block's M9 straps. The drop
+inside the block, fed at its M9 pins, is 1.33% on VDD and 1.08% on VSS in the
+release run. The drop of the top's bumps and grid adds to it.
 
 Clocks
 ------
