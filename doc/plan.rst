@@ -625,47 +625,118 @@ on the final floorplan with the level macros mirrored (run ``route-s4d``). One
 cell site of padding on every cell cost 65 ps ahead of legalization and was
 not kept.
 
-Power comes in on the block's M9 supply pins and runs down a mesh of straps on
-M9, M8, M7, M6 and M5 to the M1 and M2 rails and to the macros' M4 supply pins.
-The requirements name M8 and M9 for power, and the grid also has straps on M5
-to M7 for the following reason. The rails, the macros' supply bars and M8 all
-run horizontally, so only vertical straps can tap them. M5 is the lowest
-vertical layer above M3, which carries the most signal wire, and at a pitch of
-5.4 um it taps every rail within 2.7 um through a stack of three vias and
-crosses each macro (16.7 um wide) with three or four straps of each net. A
-single via stack to one macro pin would drop about half of the 2% budget at
-3 mW a macro. M6 and M7 carry the current from that pitch up to the M8 and M9
-straps at 10.8 um, with room for arrays of cuts (4 x 7 on V6, 21 x 7 on V7),
-where a stack from M5 straight to M8 would be held to the 0.12 um width of the
-M5 strap at every level.
+Supply grid
+-----------
 
-.. list-table:: Supply grid, and the signal tracks it takes over the core (run ``route-s4d``, ``scripts/grid_tracks.py``)
+Power comes in on the block's M9 supply pins and runs down to the M1 and M2
+rails and to the macros' M4 supply bars. The grid has straps on M8 and M9 only.
+On M3 to M7 its only shapes are the pads of its via stacks, so those layers are
+left to the signals and the clock trunks.
+
+The rails, the macros' bars and M8 all run horizontally, so only the vertical
+M9 straps can tap them. Every M9 strap stacks down to each rail and each bar of
+its net that it crosses, with one cut a level from V2 to V8. A rail is 18 nm
+wide and takes one V2 cut, and the kit's cut arrays at V3 to V5 need pads 0.216
+to 0.288 um wide, which would cut several tracks at every stack. The drop is
+therefore met by the number of stacks, and each pad is drawn to at least its
+layer's minimum area (0.000666 um2 on M3, 0.002 um2 on M4 and M5, 0.0021875 um2
+on M6 and M7 and 0.00752 um2 on M8). The M6 pads sit on M6 tracks.
+
+M9 straps come in three sets. Over the residual columns (x 2.16 to 45 um) and
+the level columns (x 194 to 286 um) the pairs stand 4.32 um apart, so that three
+or four straps of each net cross every macro. Between them the pairs stand
+10.8 um apart, the coarsest pitch that the rail drop allows with margin. Every
+M9 strap is a supply pin. M8 does not join the macros' bars, because the pads of
+an M8 strap stacked to a bar would run the bar's whole 16.6 um length on M5 to
+M7. M8 straps therefore lie only over rows, each midway between two rails and
+narrow enough to clear the stacks of both nets on the rails 0.135 um above and
+below it. A strap centred on a rail of its own net, as first planned, left that
+rail and the two nearest rails of its net without stacks, and the grid builder
+stopped.
+
+.. list-table:: Supply grid
    :header-rows: 1
 
    * - layer
-     - straps (width, spacing, pitch)
-     - tracks taken
+     - shapes
+     - width, spacing, pitch
+     - cuts to the layer below
    * - M1, M2
-     - rails, 18 nm, on every row edge
-     - 11.7% of M2
-   * - M3, M4
-     - none (via stacks from the rails to M5)
-     - 0.6%, 0.9%
-   * - M5
-     - 0.12 um, 0.072 um, 5.4 um
-     - 9.0%
-   * - M6
-     - 0.288 um, 0.096 um, 5.4 um
-     - 15.8%
-   * - M7
-     - 0.544 um, 0.224 um, 10.8 um
-     - 13.5%
-   * - M8, M9
-     - 1.6 um, 1.6 um, 10.8 um; supply pins on M9
-     - no signal routing
+     - rails on every row edge, VSS at the core's foot
+     - 18 nm, 0.27 um apart
+     - V1 along the rail every 36 nm
+   * - M3 to M7
+     - pads of the stacks only (M3 18 x 38 nm, M4 24 x 84 nm, M5 46 x 60 nm,
+       M6 54 x 54 nm, M7 32 x 70 nm)
+     - none
+     - one cut a level, V2 to V7
+   * - M8
+     - straps midway between rails, over rows
+     - 0.08 um, VDD 5.67 um above VSS, pairs every 11.34 um
+     - one V7 cut at each stack, 40 x 188 nm pads
+   * - M9
+     - straps and supply pins
+     - 0.16 um, pairs every 4.32 um over the macro columns and 10.8 um
+       between them
+     - one V8 cut at each stack, two at each M8 strap (0.114 um pitch)
 
-The clock trunks share M5 and M6 with the grid. Fed at its M9 pins, the grid of
-run ``route-s4d`` drops 1.33% (9.3 mV) on VDD and 1.08% (7.5 mV) on VSS
-against the limit of 2%, with the workload's power at TT (111.4 mW, of which
-the macros' 70.0 mW is an estimate from their typical view). The drop of the
-top's bumps and grid comes on top of these figures.
+The sign-off drop check feeds each net at its M9 pins and takes the kit's
+resistances: 1.268 and 0.832 ohm a square on M1 and M2, 17.2 ohm for V1 to V3,
+11.8 for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8. Its currents are the
+workload's logic power (41 mW, 59 mA a net at 0.7 V over 61,100 um of rail of
+each net, 0.97 uA/um on average) and, for each macro, its own power plus the
+3 mW of the requirements (5.8 mW, 8.3 mA). The budget is 2% of 0.7 V, 14 mV on
+each net.
+
+.. list-table:: Drop estimated before the first run, with the sign-off check's resistances
+   :header-rows: 1
+
+   * - part
+     - model
+     - drop
+   * - rail span
+     - M1 and M2 rails in parallel, 27.9 ohm/um, fed every 10.8 um at 0.97 uA/um
+       (15.9 um where two sets meet)
+     - 0.39 mV (0.85 mV)
+   * - stack to a rail
+     - V2 to V8 in series, 80.7 ohm, 10.4 uA
+     - 0.84 mV
+   * - worst macro feed
+     - 28 bars, three straps of a net, 84 stacks of 46.3 ohm (V4 to V8) in
+       parallel, 8.3 mA, and 0.2 mV along the bars between straps
+     - 4.8 mV (0.69%)
+
+Rails under the densest logic draw about three times the mean current, about
+3.7 mV. The worst macro, with three straps of a net, bounds the block at about
+0.7%, a third of the budget. The top's bumps and grid add to these figures.
+
+A track counts as taken wherever a grid shape cuts it within a global routing
+cell (0.57 um), since the global router then loses it there. Counted so on the
+floorplan, the stacks take fewer tracks on every layer than release 1.0's
+straps did:
+
+.. list-table:: Tracks taken by the grid over the core, counted by global routing cell (``scripts/grid_tracks.py``)
+   :header-rows: 1
+
+   * - layer
+     - release 1.0 (run ``route-s4d``)
+     - M8 and M9 grid, predicted on the floorplan
+   * - M3
+     - 4.4%
+     - 1.6%
+   * - M4
+     - 4.3%
+     - 3.1%
+   * - M5
+     - 9.0%
+     - 5.4%
+   * - M6
+     - 15.8%
+     - 7.0%
+   * - M7
+     - 13.5%
+     - 3.4%
+
+M2 loses 11.7% to the rails on both grids. Release 1.0's grid, with straps on
+M5 (0.12 um at 5.4 um), M6 (0.288 um at 5.4 um) and M7 (0.544 um at 10.8 um)
+below 1.6 um straps on M8 and M9, is still built with ``SUPPLY_GRID=mesh``.
