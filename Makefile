@@ -10,8 +10,9 @@ PACKAGES := rtl/rc_pkg.sv $(filter-out rtl/rc_pkg.sv,$(sort $(wildcard rtl/*_pkg
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
   $(PACKAGES) $(filter-out $(PACKAGES) rtl/$(TOP).sv,$(sort $(wildcard rtl/rc_*.sv))) rtl/$(TOP).sv)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SUPPLY_GRID ?= mesh
 
-export TOP THREADS PLATFORM_DIR FLOW_VT SYNTH_VT SYNTH_EFFORT RTL_FILES EQUIVALENCE_BUDGET_S
+export SUPPLY_GRID TOP THREADS PLATFORM_DIR FLOW_VT SYNTH_VT SYNTH_EFFORT RTL_FILES EQUIVALENCE_BUDGET_S
 
 include tools/tools.mk
 
@@ -27,7 +28,7 @@ FINAL := $(BUILD)/final
 LOGS := $(BUILD)/logs
 
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc constraints/clocks.tcl constraints/interface.tcl grade/long_life.tcl
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn_$(SUPPLY_GRID).tcl \
   flow/scan_swap.tcl grade/long_life_routing.tcl
 STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/repair.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
 

@@ -71,7 +71,7 @@ source flow/pins.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
 
-source flow/pdn.tcl
+source flow/pdn_$supply_grid.tcl
 source flow/scan_swap.tcl
 global_connect
 

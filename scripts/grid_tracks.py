@@ -81,9 +81,13 @@ def via_shapes(vias_text):
         rule = {}
         for key, count in (("CUTSIZE", 2), ("LAYERS", 3), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2)):
             found = re.search(r"\+\s*%s\s+" % key + r"\s+".join([r"(\S+)"] * count), body)
-            if not found:
+            if found:
+                rule[key] = found.groups()
+            elif key == "ROWCOL":
+                # a via rule without ROWCOL has one cut
+                rule[key] = ("1", "1")
+            else:
                 raise Unread("via %s has no %s" % (name, key))
-            rule[key] = found.groups()
         if re.search(r"\+\s*(ORIGIN|OFFSET|PATTERN)", body):
             raise Unread("via %s has an origin, offset or pattern, which this script does not read" % name)
         cut_x, cut_y = (int(v) for v in rule["CUTSIZE"])
@@ -139,6 +143,7 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF, for directions, widths and spacings")
     parser.add_argument("--layers", default="M2,M3,M4,M5,M6,M7")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--gcell", type=float, help="global routing cell in um, for a DEF written before global routing")
     args = parser.parse_args()
 
     try:
@@ -163,6 +168,15 @@ def main():
         margin_y = min(y for _, y in rows) - frame.bottom
         core = outline.sized(-margin_x, -margin_y, 2)
 
+        gcells = {}
+        for axis, start, count, step in re.findall(r"^GCELLGRID ([XY]) (-?\d+) DO (\d+) STEP (\d+)", text, re.M):
+            gcells[axis] = (int(start), int(step))
+        if set(gcells) != {"X", "Y"} and args.gcell:
+            step = int(round(args.gcell * scale))
+            gcells = {"X": (frame.left, step), "Y": (frame.bottom, step)}
+        if set(gcells) != {"X", "Y"}:
+            raise Unread("no global routing grid (GCELLGRID) in X and Y, and no --gcell")
+
         tracks = {}
         for axis, start, count, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
             tracks.setdefault((layer, axis), set()).update(int(start) + i * int(step) for i in range(int(count)))
@@ -179,9 +193,13 @@ def main():
              "def %s" % args.def_file,
              "core area %.1f um2 (die less %.3f x %.3f um)" % (core.area() / scale ** 2, margin_x / scale, margin_y / scale),
              "a track is taken where a wire of the layer's least width on it would be closer to a grid shape than the",
-             "layer's spacing for that shape (the long parallel run column); lengths are of the track inside the core",
+             "layer's spacing for that shape (the long parallel run column); lengths are of the track inside the core;",
+             "'cut' counts a track as taken over the whole global routing cell (%.3f x %.3f um) wherever a shape" % (
+                 gcells["X"][1] / scale, gcells["Y"][1] / scale),
+             "takes it within that cell, as the global router sees it",
              "",
-             "%-6s %-10s %8s %8s %12s %12s %8s" % ("layer", "direction", "pitch", "tracks", "length_um", "taken_um", "share")]
+             "%-6s %-10s %8s %8s %12s %12s %8s %12s %8s" % ("layer", "direction", "pitch", "tracks", "length_um", "taken_um",
+                                                           "share", "cut_um", "cut")]
     failed = False
     for name in args.layers.split(","):
         if name not in layers:
@@ -221,9 +239,24 @@ def main():
         length = lanes.area() / 2 / scale
         blocked = used.area() / 2 / scale
 
-        lines.append("%-6s %-10s %8.3f %8d %12.0f %12.0f %7.1f%%" % (
+        # each taken piece of a track, widened to the global routing cells that it touches
+        start, step = gcells["Y" if layer["vertical"] else "X"]
+        cells = db.Region()
+        for piece in used.each_merged():
+            box = piece.bbox()
+            if layer["vertical"]:
+                low = start + (box.bottom - start) // step * step
+                high = start + -(-(box.top - start) // step) * step
+                cells.insert(db.Box(box.left, low, box.right, high))
+            else:
+                low = start + (box.left - start) // step * step
+                high = start + -(-(box.right - start) // step) * step
+                cells.insert(db.Box(low, box.bottom, high, box.top))
+        cut = (lanes & cells).area() / 2 / scale
+
+        lines.append("%-6s %-10s %8.3f %8d %12.0f %12.0f %7.1f%% %12.0f %7.1f%%" % (
             name, "vertical" if layer["vertical"] else "horizontal", pitch / scale, len(positions), length, blocked,
-            100.0 * blocked / length if length else 0.0))
+            100.0 * blocked / length if length else 0.0, cut, 100.0 * cut / length if length else 0.0))
 
     open(args.report, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
