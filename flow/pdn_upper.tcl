@@ -11,7 +11,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # each M8 strap lies midway between two rails, narrow enough to clear the stacks on both; centred on a rail of
 # its own net, it left that rail and its neighbours of the same net without stacks, and the grid builder stopped
 add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -spacing [expr {$grid_m8_pair - $grid_m8_width}] \
-  -pitch $grid_m8_pitch -offset [expr {$grid_m8_first - $grid_m8_width / 2}]
+  -pitch $grid_m8_pitch -offset $grid_m8_first
 
 # M9 straps in sets by column: dense over the macros, which are fed only from M9, and coarse over the rows
 foreach {offset pitch count} $grid_m9_sets {
