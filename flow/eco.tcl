@@ -73,7 +73,7 @@ proc markers {file} {
   set text [read $channel]
   close $channel
   set found {}
-  foreach {match type box} [regexp -all -inline {violation type: (\S+)\n[^\n]*\n\s*bbox = ([^\n]+)} $text] {
+  foreach {match type box} [regexp -all -inline {violation type: ([^\n]+)\n[^\n]*\n\s*bbox = ([^\n]+)} $text] {
     lappend found "$type $box"
   }
   if {[llength $found] != [llength [regexp -all -inline {violation type:} $text]]} {
@@ -156,6 +156,39 @@ proc slow_clock_loads {limit} {
   return $loads
 }
 
+# a stronger driver makes every load of the net earlier, where a split makes the split loads later, so each
+# net's driver is first sized up through the clock buffers; a net that no size mends keeps its driver and is split
+# routed after the resize, the loads came up to 4 ps slower than this estimate, so the size aims 5 ps lower
+proc upsize_clock_drivers {loads} {
+  global block clock_cells eco_clock_slew
+  set aim [expr {$eco_clock_slew - 5}]
+  dict for {name pins} $loads {
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set original [[$driver getMaster] getName]
+    set index [lsearch -exact $clock_cells $original]
+    if {$index < 0} {
+      continue
+    }
+    set mended 0
+    foreach cell [lrange $clock_cells [expr {$index + 1}] end] {
+      replace_cell [get_cells [$driver getName]] $cell
+      set worst 0.0
+      foreach iterm $pins {
+        set pin [sta_pin $iterm]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$worst <= $aim} {
+        puts "eco: $name driver sized from $original to $cell, loads at [format %.1f $worst] ps"
+        set mended 1
+        break
+      }
+    }
+    if {!$mended} {
+      replace_cell [get_cells [$driver getName]] $original
+    }
+  }
+}
+
 proc split_clock_nets {loads} {
   global block clock_cells
   set unit [$block getDbUnitsPerMicron]
@@ -207,7 +240,15 @@ if {$missed eq ""} {
 
   # each class is repaired only where it misses, so that a clean class is not padded again
   global_route -start_incremental
-  set clock_loads [slow_clock_loads $eco_clock_slew]
+  # clock loads are judged with scan_mode free, as the measure does; the drivers of loads within 5 ps of the
+  # aim are sized up too, since the routes of the others' repairs pushed one such load over it
+  unset_case_analysis [get_ports scan_mode]
+  set clock_loads {}
+  if {"clock loads" in $missed} {
+    upsize_clock_drivers [slow_clock_loads [expr {$eco_clock_slew - 5}]]
+    set clock_loads [slow_clock_loads $eco_clock_slew]
+  }
+  set_case_analysis 0 [get_ports scan_mode]
   if {[dict size $clock_loads]} {
     split_clock_nets $clock_loads
     estimate_parasitics -global_routing
@@ -385,6 +426,17 @@ lappend lines "  router markers [llength $markers_after], new [llength $new_mark
 set remaining [misses $after_figures]
 if {$remaining ne ""} {
   lappend lines "" "misses remain: [join $remaining {, }]"
+  if {"clock loads" in $remaining} {
+    unset_case_analysis [get_ports scan_mode]
+    dict for {name pins} [slow_clock_loads $eco_clock_slew] {
+      foreach iterm $pins {
+        set pin [sta_pin $iterm]
+        lappend lines [format "  %s on %s: %.1f ps" [get_full_name $pin] $name \
+          [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+      }
+    }
+    set_case_analysis 0 [get_ports scan_mode]
+  }
 }
 if {$new_markers ne ""} {
   lappend lines "" "new router markers"
