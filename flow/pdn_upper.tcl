@@ -9,21 +9,25 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # each M8 strap lies midway between two rails, narrow enough to clear the stacks on both; centred on a rail of
-# its own net, it left that rail and its neighbours of the same net without stacks, and the grid builder stopped
+# its own net, it left that rail and its neighbours of the same net without stacks, and the grid builder stopped.
+# At 80 nm its ends took the deck's 80 nm spacing to the stacks' pads, 75 nm away
 add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -spacing [expr {$grid_m8_pair - $grid_m8_width}] \
   -pitch $grid_m8_pitch -offset $grid_m8_first
 
 # M9 straps in sets by column: dense over the macros, which are fed only from M9, and coarse over the rows
 foreach {offset pitch count} $grid_m9_sets {
-  add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -spacing [expr {$pitch / 2 - $grid_m9_width}] \
+  add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -spacing [expr {$grid_m9_pair - $grid_m9_width}] \
     -pitch $pitch -offset $offset -number_of_straps $count
 }
 add_pdn_connect -grid core -layers {M1 M2}
 
 # one cut a level from M9 to each rail: a rail takes one V2 cut, and arrays at V3 to V5 need pads wider than
-# the tracks that they would cut; the M6 pads sit on tracks, so each cuts one M6 track rather than two
-add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1 -ongrid {M6}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+# the tracks that they would cut. The pads stay at the rail's height: moved onto an M6 track, the M6 and M7
+# pads left the V7 cut 9 nm from the M7 pad's edge, under the deck's 11 nm
+add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
+
+# one V8 cut where M9 crosses an M8 strap, so that a strap trimmed at the M9 strap's edge still encloses it
+add_pdn_connect -grid core -layers {M8 M9} -max_rows 1 -max_columns 1
 
 # macros: every M9 strap that crosses a macro is stacked to each M4 bar of its net; M8 runs along the bars
 # and would draw pads across M5 and M7 the whole bar long, so it does not join them

@@ -62,14 +62,18 @@ set mirror_shift 0.024
 set supply_grid [expr {[info exists ::env(SUPPLY_GRID)] ? $::env(SUPPLY_GRID) : "mesh"}]
 # upper grid: VSS rails lie at the core's foot and every 0.54 um above it, VDD rails 0.27 um higher; the first M8
 # strap lies midway between the rails at 2.7 and 2.97 um
-set grid_m8_width 0.08
+set grid_m8_width 0.06
 set grid_m8_pitch 11.34
 set grid_m8_first 2.835
 set grid_m8_pair 5.67
 set grid_m9_width 0.16
-# M9 sets as offset, pitch and pairs: 4.32 um over the residual columns (x 2.16 to 45) and the level columns
-# (x 194 to 286), so that three or four straps of each net cross every macro's bars, and 10.8 um between them
-set grid_m9_sets {1.0 4.32 10 47.32 10.8 13 192.808 4.32 21}
+# M9 pairs, VDD 2.16 um east of VSS, in sets of offset, pitch and pairs: 4.32 um over the residual columns
+# (x 2.16 to 45) and the level columns (x 190 to 286), so that three or four straps of each net cross every
+# macro's bars, and 10.8 um between them. The middle set's first VSS strap lies just inside the rows east of
+# the residual macros, which start at x 52.65: a rail's free end of 7.6 um there, with two clock buffers on it,
+# dropped 18 mV
+set grid_m9_pair 2.16
+set grid_m9_sets {1.0 4.32 10 50.74 10.8 13 188.488 4.32 22}
 
 # pins
 set pin_depth 0.24
