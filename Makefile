@@ -10,7 +10,7 @@ PACKAGES := rtl/rc_pkg.sv $(filter-out rtl/rc_pkg.sv,$(sort $(wildcard rtl/*_pkg
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
   $(PACKAGES) $(filter-out $(PACKAGES) rtl/$(TOP).sv,$(sort $(wildcard rtl/rc_*.sv))) rtl/$(TOP).sv)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-SUPPLY_GRID ?= mesh
+SUPPLY_GRID ?= upper
 
 export SUPPLY_GRID TOP THREADS PLATFORM_DIR FLOW_VT SYNTH_VT SYNTH_EFFORT RTL_FILES EQUIVALENCE_BUDGET_S
 

@@ -58,8 +58,8 @@ set macro_stack_gap 2.16
 # half an M4 pitch: mirrored top to bottom, the level macros' pins sit on tracks only this far below the grid
 set mirror_shift 0.024
 
-# supply grid: mesh (M5 to M9 straps, release 1.0) or upper (M8 and M9 straps only)
-set supply_grid [expr {[info exists ::env(SUPPLY_GRID)] ? $::env(SUPPLY_GRID) : "mesh"}]
+# supply grid: upper (M8 and M9 straps only) or mesh (M5 to M9 straps, release 1.0's)
+set supply_grid [expr {[info exists ::env(SUPPLY_GRID)] ? $::env(SUPPLY_GRID) : "upper"}]
 # upper grid: VSS rails lie at the core's foot and every 0.54 um above it, VDD rails 0.27 um higher; the first M8
 # strap lies midway between the rails at 2.7 and 2.97 um
 set grid_m8_width 0.06
