@@ -163,6 +163,46 @@ picoseconds.
      - 356 router markers; sign-off DRC clean
      - 106,685 synthesized, 151,484 placed
      - 20,078 (cells)
+   * - ``route-u7``
+     - ``82fcfaf``, supply grid on M8 and M9, first attempt
+     - detailed routing, ECO stage and GDS; sign-off's drc and ir failed
+     - +16.9 (SS), +227.4 (FF)
+     - 0.0
+     - +28.5 (SS), +12.3 (FF)
+     - 11 tracks on 11 gcell edges
+     - 356 router markers; sign-off DRC 3,522 markers (V7 enclosure, M8 spacing)
+     - 106,685 synthesized, 152,578 placed
+     - 20,324 (cells)
+   * - ``cts-distance-50``
+     - ``d95950c`` with the tree's buffers at most 50 um apart, not kept
+     - ECO stage stopped on hold
+     - +6.2 (SS)
+     - 0.0
+     - -6.6 (SS), -13.0 (FF)
+     - 12 tracks on 12 gcell edges
+     - 356 router markers
+     - 106,685 synthesized
+     - clk insertion 385.5 ps after routing
+   * - ``cts-slew-25``
+     - ``d95950c`` with a tree slew aim of 25 ps, not kept
+     - GDS
+     - +1.6 (SS)
+     - 0.0
+     - +25.8 (SS)
+     - 21 tracks on 21 gcell edges
+     - 356 router markers
+     - 106,685 synthesized
+     - clk insertion 354.9 ps after routing
+   * - ``route-u8``
+     - ``4accb19``, supply grid on M8 and M9
+     - detailed routing, ECO stage, fill, GDS and views
+     - +19.5 (SS), +234.2 (FF)
+     - 0.0
+     - +28.9 (SS), +12.2 (FF)
+     - 29 tracks on 29 gcell edges, one track each
+     - 356 router markers; sign-off DRC clean
+     - 106,685 synthesized, 151,750 placed
+     - 20,323 (cells)
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
@@ -171,7 +211,9 @@ run), :doc:`route_s4c` (the clock tree trials, the RTL loop, runs
 (the outline at 52% starting utilization, the placement density, the level
 macros' clock pins, the ECO stage and its sign-off runs) and
 :doc:`release_1_0` (the release run from a clean checkout, with the setup
-report and the clock wire table).
+report and the clock wire table) and :doc:`route_u8` (the supply grid on M8 and
+M9, its two attempts, the ECO stage's clock repair and the comparison with
+release 1.0's grid).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
