@@ -213,7 +213,8 @@ requirements after the first full pass.
        of wire from its leaf buffer.
      - minor
      - The level macros are mirrored so their clock pins face the rows, and the
-       ECO stage splits a clock net whose loads see more than 54 ps.
+       ECO stage sizes up the driver of a clock net whose loads see more than
+       54 ps, or splits the net where no size mends it.
      - own clock slew check of ``route-s4d``, 53.6 ps worst
    * - O5
      - The README put power on M8 and M9, but the grid also has straps on M5,
@@ -221,7 +222,7 @@ requirements after the first full pass.
      - minor
      - The specification gives the reason for the lower straps and the tracks
        they take, and the README's layer row says what each layer carries.
-       The requirements name M8 and M9 for power, and the straps below stay.
+       Release 1.1 then moved the grid to M8 and M9 (P1 to P6).
      - sign-off's drop check and ``scripts/grid_tracks.py`` on ``route-s4d``
    * - O6
      - A mutant that only delayed table builds survived, because nothing bound
@@ -266,3 +267,83 @@ requirements after the first full pass.
        abstract's obstructions are drawn over the L alone.
      - ``make check-liberty`` and ``make check-abstract`` (its bad inputs in
        ``make check-scripts-fail``)
+
+Review of the supply grid move
+------------------------------
+
+The plan for a grid with straps on M8 and M9 only was read against the
+requirements, the kit's technology LEF and via values, the macro's LEF and the
+sign-off drop check's rules before the first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - M8 straps run along the rails, and a wide one hides the other net's
+       rails from every stack that passes it, so about 16% of each net's
+       rails would get no feed.
+     - serious
+     - M8 straps are 60 nm wide and lie midway between two rails, clear of
+       the stacks on both. Centred on a rail of their own net, as first
+       planned, they left that rail and the two nearest of its net without
+       stacks, and the grid builder stopped.
+     - the grid's connectivity check ahead of placement; sign-off's grid
+       check on ``route-u8``, 7 of 7, with a stack on every one of the 701
+       rails
+   * - P2
+     - The macro feed was sized from a stack 28 times too light and half the
+       current; one strap of a net over a macro would drop 13.7 mV.
+     - serious
+     - Three or four M9 straps of each net cross every macro (pairs 4.32 um
+       apart over the macro columns), each stacked to every bar of its net:
+       84 or 112 stacks a net at each macro.
+     - sign-off's drop check on ``route-u8``: worst macro 6.12 mV on VSS and
+       5.85 mV on VDD (0.87% and 0.84%), against 4.8 mV estimated
+   * - P3
+     - The grid stacks wherever two of its layers overlap, so wide straps
+       draw stacks as wide as themselves on M3 to M8, and M8 over a bar draws
+       pads the bar's whole length.
+     - serious
+     - M9 straps are 0.16 um wide and every stack takes one cut a level; M8
+       does not join the bars, whose macro grids stack only M9 to M4.
+     - sign-off's DRC on ``route-u8``, clean (the 3,522 markers of
+       ``route-u7`` came from pads moved onto tracks and 80 nm strap ends,
+       both changed); the router's checker, with only the 356 notch markers
+       of release 1.0
+   * - P4
+     - Stack columns cut the horizontal layers, and a track count by covered
+       length would miss it.
+     - serious
+     - ``scripts/grid_tracks.py`` also counts a track as taken over each
+       global routing cell in which a pad cuts it. The pairs stand 10.8 um
+       apart over the rows. M6 pads on tracks saved a track at each stack but
+       broke the V7 enclosure, and were dropped.
+     - tracks taken on ``route-u8`` (M6 7.8% against 15.8% in release 1.0),
+       global-route capacity and overflow, and the clock wire table (trunk
+       below M5 0.9% on both grids), in ``runs/route_u8.rst``. Open: 29
+       gcell edges one track over the adjusted capacity beside the stack
+       columns, which detailed routing clears; none on release 1.0's grid
+   * - P5
+     - Cut arrays at V3 to V5 need pads wider than several tracks, and
+       single-cut pads fall under the minimum area of M4 to M8.
+     - serious
+     - Every stack is single-cut from V2 to V8, the crossings of M8 and M9
+       included, and each pad is drawn to its layer's minimum area. The drop
+       is met by the number of stacks.
+     - sign-off's DRC and the router's checker on ``route-u8``, with no
+       supply marker
+   * - P6
+     - Estimates with the flow's layer values are optimistic, and the check
+       feeds every M9 pin shape.
+     - minor
+     - The specification's estimate takes the check's resistances and
+       currents, every M9 strap is a supply pin, and the integration notes
+       say that the top's drop adds to the block's.
+     - the estimate beside the check's figures on ``route-u8`` (Supply grid
+       in the specification)

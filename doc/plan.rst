@@ -640,19 +640,29 @@ wide and takes one V2 cut, and the kit's cut arrays at V3 to V5 need pads 0.216
 to 0.288 um wide, which would cut several tracks at every stack. The drop is
 therefore met by the number of stacks, and each pad is drawn to at least its
 layer's minimum area (0.000666 um2 on M3, 0.002 um2 on M4 and M5, 0.0021875 um2
-on M6 and M7 and 0.00752 um2 on M8). The M6 pads sit on M6 tracks.
+on M6 and M7 and 0.00752 um2 on M8). The pads stay at the rail's height. Moved
+onto M6 tracks, the M6 and M7 pads saved a track at each stack but left the V7
+cut 9 nm from the M7 pad's edge, under the deck's 11 nm (run ``route-u7``).
 
-M9 straps come in three sets. Over the residual columns (x 2.16 to 45 um) and
-the level columns (x 194 to 286 um) the pairs stand 4.32 um apart, so that three
-or four straps of each net cross every macro. Between them the pairs stand
-10.8 um apart, the coarsest pitch that the rail drop allows with margin. Every
-M9 strap is a supply pin. M8 does not join the macros' bars, because the pads of
+M9 straps come in pairs, each VDD strap 2.16 um east of its VSS strap, in three
+sets. Over the residual columns (x 2.16 to 45 um) and the level columns (x 190.6
+to 286 um) the pairs stand 4.32 um apart, so that three or four straps of each
+net cross every macro. Between them the pairs stand 10.8 um apart, the coarsest
+pitch that the rail drop allows with margin, and the first VSS strap of that
+set lies at x 52.9 um, just inside the rows that start east of the residual
+macros. A rail end that hangs 7.6 um from its nearest stack dropped 18 mV with
+two clock buffers on it (run ``route-u7``). Every M9 strap is a supply pin. The
+grid builder cuts core straps over a macro grid that has straps of its own, so
+the dense pairs belong to the core grid, and the macro grids only stack them to
+the bars. M8 does not join the macros' bars, because the pads of
 an M8 strap stacked to a bar would run the bar's whole 16.6 um length on M5 to
 M7. M8 straps therefore lie only over rows, each midway between two rails and
 narrow enough to clear the stacks of both nets on the rails 0.135 um above and
-below it. A strap centred on a rail of its own net, as first planned, left that
-rail and the two nearest rails of its net without stacks, and the grid builder
-stopped.
+below it. At 60 nm a strap's ends need 60 nm to the pads, which are 85 nm away,
+and one V8 cut at each M9 crossing stays enclosed where a strap ends at the M9
+strap's edge. A strap centred on a rail of its own net, as first planned, left
+that rail and the two nearest rails of its net without stacks, and the grid
+builder stopped.
 
 .. list-table:: Supply grid
    :header-rows: 1
@@ -672,13 +682,13 @@ stopped.
      - one cut a level, V2 to V7
    * - M8
      - straps midway between rails, over rows
-     - 0.08 um, VDD 5.67 um above VSS, pairs every 11.34 um
+     - 0.06 um, VDD 5.67 um above VSS, pairs every 11.34 um
      - one V7 cut at each stack, 40 x 188 nm pads
    * - M9
      - straps and supply pins
-     - 0.16 um, pairs every 4.32 um over the macro columns and 10.8 um
-       between them
-     - one V8 cut at each stack, two at each M8 strap (0.114 um pitch)
+     - 0.16 um, VDD 2.16 um east of VSS, pairs every 4.32 um over the macro
+       columns and 10.8 um between them
+     - one V8 cut at each stack and at each M8 strap
 
 The sign-off drop check feeds each net at its M9 pins and takes the kit's
 resistances: 1.268 and 0.832 ohm a square on M1 and M2, 17.2 ohm for V1 to V3,
@@ -696,8 +706,8 @@ each net.
      - drop
    * - rail span
      - M1 and M2 rails in parallel, 27.9 ohm/um, fed every 10.8 um at 0.97 uA/um
-       (15.9 um where two sets meet)
-     - 0.39 mV (0.85 mV)
+       (10.9 um where two sets meet)
+     - 0.39 mV
    * - stack to a rail
      - V2 to V8 in series, 80.7 ohm, 10.4 uA
      - 0.84 mV
@@ -708,35 +718,46 @@ each net.
 
 Rails under the densest logic draw about three times the mean current, about
 3.7 mV. The worst macro, with three straps of a net, bounds the block at about
-0.7%, a third of the budget. The top's bumps and grid add to these figures.
+0.7%, a third of the budget. The sign-off check measured 0.84% (5.85 mV) on VDD
+and 0.87% (6.12 mV) on VSS on run ``route-u8``, both at level macros, and
+5.9 mV at worst in the logic. The top's bumps and grid add to these figures.
 
 A track counts as taken wherever a grid shape cuts it within a global routing
-cell (0.57 um), since the global router then loses it there. Counted so on the
-floorplan, the stacks take fewer tracks on every layer than release 1.0's
-straps did:
+cell (0.57 um), since the global router then loses it there. Counted so, the
+stacks take fewer tracks on every layer than release 1.0's straps did:
 
 .. list-table:: Tracks taken by the grid over the core, counted by global routing cell (``scripts/grid_tracks.py``)
    :header-rows: 1
 
    * - layer
      - release 1.0 (run ``route-s4d``)
-     - M8 and M9 grid, predicted on the floorplan
+     - M8 and M9 grid, predicted on the first floorplan
+     - M8 and M9 grid as routed (run ``route-u8``)
    * - M3
      - 4.4%
+     - 1.6%
      - 1.6%
    * - M4
      - 4.3%
      - 3.1%
+     - 3.0%
    * - M5
      - 9.0%
      - 5.4%
+     - 5.7%
    * - M6
      - 15.8%
      - 7.0%
+     - 7.8%
    * - M7
      - 13.5%
      - 3.4%
+     - 3.5%
 
-M2 loses 11.7% to the rails on both grids. Release 1.0's grid, with straps on
+M2 loses 11.7% to the rails on both grids. M8 and M9 carry no signal wire. The
+global router, which then finds 4% to 11% more capacity on M5 to M7, puts 20%
+more wire on M6, and leaves single gcell edges one track over its adjusted
+capacity beside the stack columns (29 on run ``route-u8``, against none on
+release 1.0's grid). Detailed routing clears them. Release 1.0's grid, with straps on
 M5 (0.12 um at 5.4 um), M6 (0.288 um at 5.4 um) and M7 (0.544 um at 10.8 um)
 below 1.6 um straps on M8 and M9, is still built with ``SUPPLY_GRID=mesh``.
