@@ -42,12 +42,17 @@ south-east quarter on M5.
 
 .. include:: pins.rst
 
-The block uses M1 to M7 for signals, M5 and M6 for its clock trunks, and M5 to
-M9 for its supply grid. Its supply pins are the M9 straps of VDD and VSS,
-1.6 um wide at a pitch of 10.8 um, over the whole L. The top routes no signal
-over the block, and joins its own supply to the block's M9 straps. The drop
-inside the block, fed at its M9 pins, is 1.33% on VDD and 1.08% on VSS in the
-release run. The drop of the top's bumps and grid adds to it.
+The block uses M1 to M7 for signals, M5 and M6 for its clock trunks, and M8 and
+M9 for its supply grid. On M3 to M7 the grid has only the pads of its via
+stacks. Its supply pins are the M9 straps of VDD and VSS over the whole L, 45 of
+each net, 0.16 um wide. Each VDD strap lies 2.16 um east of a VSS strap, and
+the pairs repeat every 4.32 um over the macro columns (x 2.16 to 45 um and
+190.6 to 286 um) and every 10.8 um between them. M8 carries 60 nm straps over
+the rows. The top routes nothing over the block on M1 to M9, and joins its own
+supply to every one of the block's M9 straps from the layer above. The drop
+inside the block, fed at its M9 pins, is 0.84% on VDD and 0.87% on VSS in the
+release run, worst at a level macro. The drop of the top's bumps and grid adds
+to it.
 
 Clocks
 ------
