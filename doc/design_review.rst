@@ -347,3 +347,71 @@ sign-off drop check's rules before the first run.
        say that the top's drop adds to the block's.
      - the estimate beside the check's figures on ``route-u8`` (Supply grid
        in the specification)
+
+Surviving mutants and the table-build check
+-------------------------------------------
+
+The mutants that survived sign-off's mutant check of run ``so-d2``, and the
+table-build check, were read against the specification after release 1.0.
+Mutant numbers are those of sign-off's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Mutant 30 (a bypass step of unit 2 in the vertical lane) survived,
+       because a decision turns on it only where lambda's rounding makes two
+       bypass steps differ by one unit and the candidates tie to that unit.
+     - minor
+     - Closed. Twelve directed 4x4 blocks, from the reference model, end the
+       ``lambda`` run.
+     - caught in runs ``mut-1-1`` and ``mut-1-2``
+   * - T2
+     - Mutant 31 (bit 2 of the vertical lane's parity cost in its Jsum)
+       survived, because Jsum shows only through the winner.
+     - minor
+     - Closed. The ``lambda`` run codes blocks equal to their transpose with
+       TS disabled, so the BDPCM lanes tie to the unit.
+     - caught in runs ``mut-1-1`` and ``mut-1-2``
+   * - T3
+     - Mutant 1 (a reset value of the table builder's exponent stage)
+       survived. The value is reloaded before any table is written, so no port
+       shows it.
+     - minor
+     - Open. The equivalence proof of the table builder with the mutant did
+       not finish.
+     - survivor in runs ``mut-1-1`` and ``mut-1-2``; no proof finished
+   * - T4
+     - Mutant 5 (the level buffers' free test for a horizontal winner that has
+       not taken its first word) survived.
+     - minor
+     - Open. The lanes never send the sums ahead of the first word, so the case
+       does not arise at S = 4 or S = 8, and the mutant passes every bench run
+       at both settings.
+     - ``make check-early-win`` (asserts the case never arises, 24 runs);
+       survivor in runs ``mut-1-1`` and ``mut-1-2``
+   * - T5
+     - Mutant 98 of the control draw (the cost unit's record of the enabled
+       lanes for the level buffers) survived.
+     - minor
+     - Open, as T4. The record serves only a win before a lane's first word.
+     - ``make check-early-win``; survivor in runs ``mut-1-1`` and ``mut-1-2``
+   * - T6
+     - A table build delayed by 8 cycles passed the ``workload``, ``random``,
+       ``stalls`` and ``mixed`` runs, because the testbench saw a late build
+       only through the next block's ``ctx_ready``.
+     - minor
+     - Partly closed. The specification bounds a block's first cost beat from
+       its table when no other block is in the pipeline, and the testbench
+       holds every such block to it, with or without a set after it. A build
+       behind other blocks with no set after it, and the bound on a half still
+       draining, stay open.
+     - ``random``, ``stalls``, ``lambda``, ``registers``, ``resets``,
+       ``minreset`` and ``contexts`` fail on the delayed build; bad inputs
+       ``table_bound`` and ``table_bound_cost`` in ``make check-scripts-fail``

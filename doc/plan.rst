@@ -319,6 +319,12 @@ last word of a set can be taken 31 cycles after the builder takes the block at
 the earliest, so a block with a new set has its table no earlier than 60
 cycles after the builder takes it.
 
+A block's table is seen at the cost port. When every block ahead of it has
+sent its cost and level beats before the cycle in which its first beat is taken,
+the block's first cost beat comes no later than ``W * H / L + S + 28`` cycles
+after the later of two cycles: the one in which its table is ready by the
+bounds above, and the one in which its last beat is taken.
+
 The context port accepts words only while a block waits for its set. Words are
 discarded until one with index 0 arrives, and a word with index 0 always starts
 a new set, even inside a set. Reserved bits are ignored. A set is taken when its fifteen

@@ -13,9 +13,9 @@ CLOCK_SPEF ?= $(wildcard $(BUILD)/final/$(TOP).spef)
 
 CLOCK_TABLES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clocks/$(mode)_$(corner).tsv))
 
-.PHONY: checks check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-scripts-fail
+.PHONY: checks check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win check-scripts-fail
 
-checks: check-floorplan check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset
+checks: check-floorplan check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win
 
 # clock pins by mode and corner
 $(CHECKS)/clocks/%.tsv: $(CLOCK_DB) scripts/measure_clocks.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc \
@@ -57,6 +57,10 @@ check-scan-shift:
 
 check-xreset:
 	python3 scripts/run_xreset.py --work $(CHECKS)/xreset --simulate "$(SIMULATE)"
+
+# every bench run with a check bound into the level buffers, at both accepted settings of S
+check-early-win:
+	python3 scripts/run_early_win.py --work $(CHECKS)/early_win --simulate "$(SIMULATE)" --samples 4 --samples 8
 
 # each check on its bad inputs in tests/cases: it must fail, and for the reason named
 CASES := $(CHECKS)/cases
@@ -101,5 +105,11 @@ check-scripts-fail: $(PLACED)
 	  python3 -c 'import json; print("\n".join("$(CASES)/table_bound/" + name for name in json.load(open("design.json"))["files"]))'; \
 	  echo tb/rc_model_pkg.sv; echo tb/rc_tb_pkg.sv; echo tb/colusa_rc_tb.sv; } > $(CASES)/table_bound/files.f
 	$(call expect_failure,table_bound,table bound: ctx_ready,($(SIMULATE) $(CASES)/table_bound/files.f colusa_rc_tb > $(CASES)/table_bound/simulation.log 2>&1; cat $(CASES)/table_bound/simulation.log; grep -q "^BENCH PASS" $(CASES)/table_bound/simulation.log))
+	@{ echo +test=random; echo +seed=1; sed 1,2d $(CASES)/table_bound/files.f; } > $(CASES)/table_bound/random.f
+	$(call expect_failure,table_bound_cost,table bound: first cost beat,($(SIMULATE) $(CASES)/table_bound/random.f colusa_rc_tb > $(CASES)/table_bound/random.log 2>&1; cat $(CASES)/table_bound/random.log; grep -q "^BENCH PASS" $(CASES)/table_bound/random.log))
+	@rm -rf $(CASES)/early_win && mkdir -p $(CASES)/early_win
+	@cp -r rtl $(CASES)/early_win/
+	@patch -s -d $(CASES)/early_win -p1 --fuzz=0 < tests/cases/early_win/started_never_set.patch
+	$(call expect_failure,early_win,early-win check failed,python3 scripts/run_early_win.py --rtl-root $(CASES)/early_win --work $(CASES)/early_win/work --simulate "$(SIMULATE)" --samples 4 --runs "+test=mixed +seed=10")
 	$(abstract_cases)
 	@echo "every check failed on its bad input"

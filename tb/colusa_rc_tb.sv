@@ -187,6 +187,7 @@ module colusa_rc_tb;
   bit table_known;
   int table_lambda;
   int table_waits_checked;
+  int table_costs_checked;
   bit trace_tables;
 
   // outputs
@@ -312,6 +313,7 @@ module colusa_rc_tb;
       in_beats = 0;
       in_active = 1'b1;
       start_table_job();
+      in_job.quiet = done_blocks.size() == 0 && expect_cost.size() == 0 && expect_lvl.size() == 0;
       if (in_block.new_ctx) begin
         ctx_wait_tags.push_back(in_block.tag);
         ctx_wait_jobs.push_back(in_job);
@@ -326,6 +328,7 @@ module colusa_rc_tb;
     end
     in_beats++;
     if (in_beats == in_block.beats()) begin
+      in_job.last_cycle = cycle;
       done_blocks.push_back(in_block);
       done_configs.push_back(in_config);
       in_active = 1'b0;
@@ -540,6 +543,36 @@ module colusa_rc_tb;
     end
   endfunction
 
+  // With no other block in the pipeline, the first cost beat comes within W * H / L + S + 28
+  // cycles of the later of the table being ready and the block's last beat, so a build is held
+  // to its bound whether or not a set follows it.
+  function automatic void check_table_costs();
+    rc_table_job job;
+    longint due;
+    int lines;
+    foreach (table_jobs[i]) begin
+      job = table_jobs[i];
+      if (!job.quiet || job.cut || job.cost_checked || job.ready_bound < 0 || job.cost_cycle < 0) begin
+        continue;
+      end
+      lines = job.block.width < job.block.height ? job.block.width : job.block.height;
+      if (lines > S) begin
+        lines = S;
+      end
+      due = later(job.ready_bound, job.last_cycle) + job.samples / lines + S + 28;
+      job.cost_checked = 1'b1;
+      table_costs_checked++;
+      if (trace_tables) begin
+        $display("first cost beat of block tag %02x (%0dx%0d) at cycle %0d, due by %0d", job.block.tag, job.block.width,
+                 job.block.height, job.cost_cycle, due);
+      end
+      if (job.cost_cycle > due) begin
+        fail($sformatf("table bound: first cost beat of block tag %02x at cycle %0d, due by %0d (table ready by %0d, last beat at %0d)",
+                       job.block.tag, job.cost_cycle, due, job.ready_bound, job.last_cycle));
+      end
+    end
+  endfunction
+
   // ctx_ready for a set rises two cycles after the builder is idle with its block
   function automatic void check_table_waits();
     rc_table_job job;
@@ -567,6 +600,7 @@ module colusa_rc_tb;
     end
     while (table_jobs.size() > 2) begin
       if (table_jobs[0].ready_bound < 0 || !(table_jobs[0].checked || !table_jobs[0].new_ctx)
+          || (table_jobs[0].quiet && !table_jobs[0].cut && !table_jobs[0].cost_checked)
           || table_jobs[1].ready_bound < 0 || !table_jobs[1].may_build) begin
         break;
       end
@@ -924,6 +958,7 @@ module colusa_rc_tb;
       observe_cost();
       observe_levels();
       update_table_bounds();
+      check_table_costs();
       check_table_waits();
       clk_was_in_reset = clk_in_reset;
     end
@@ -1787,7 +1822,62 @@ module colusa_rc_tb;
       wait_drained();
     end
     set_config(CONFIG_DEFAULT);
+    queue_bypass_step_blocks();
+    queue_transposed_twins();
     check_block_count();
+  endtask
+
+  // A vertical-lane sample on line 2 whose coded value crosses into a bypass class, at a
+  // lambda where the rounded cost of that step differs from the next class's by one. Each
+  // row is qp, lambda, sample above and sample, and the sample above takes its rounded-down
+  // level in the first six and its rounded-up level in the last six. The costs rest on
+  // equiprobable states, so the first block brings a set of them. The rows are written by
+  // scripts/bypass_step_cases.py.
+  task automatic queue_bypass_step_blocks();
+    int cases [12][4] = '{
+      '{8, 9, 29, 4}, '{12, 7, 24, 4}, '{13, 9, -29, -7},
+      '{15, 17, -65, 20}, '{33, 4173, 42, 247}, '{13, 52, 6, -39},
+      '{14, 50, -28, -4}, '{22, 258, 87, 27}, '{34, 3075, -402, -173},
+      '{14, 43, 18, 69}, '{29, 1721, 317, 606}, '{14, 134, 22, -3}};
+    rc_context_set equiprobable;
+    rc_block block;
+    equiprobable = new();
+    foreach (cases[i]) begin
+      block = make_block(4, 4, cases[i][0], cases[i][1], i == 0, STYLE_ZERO);
+      foreach (block.sample[y, x]) begin
+        block.sample[y][x] = 0;
+      end
+      block.sample[1][0] = cases[i][2];
+      block.sample[2][0] = cases[i][3];
+      queue_block(block, equiprobable);
+    end
+    wait_drained();
+  endtask
+
+  // Blocks equal to their transpose give the two BDPCM lanes the same Jsum. With TS off the
+  // tie goes to the horizontal lane, so the vertical lane's Jsum is checked to the unit. The
+  // lambdas put bit 2 in the scaled cost of an equiprobable bin.
+  task automatic queue_transposed_twins();
+    rc_config_t configuration;
+    rc_context_set equiprobable;
+    rc_block block;
+    int side;
+    equiprobable = new();
+    configuration = CONFIG_DEFAULT;
+    configuration.lane_en = 3'b110;
+    set_config(configuration);
+    for (int i = 0; i < 6; i++) begin
+      side = (i % 2 == 0) ? 4 : 8;
+      block = make_block(side, side, 8 + i, 60 + 11 * i, i == 0, STYLE_SMALL);
+      for (int y = 0; y < side; y++) begin
+        for (int x = 0; x < y; x++) begin
+          block.sample[y][x] = block.sample[x][y];
+        end
+      end
+      queue_block(block, equiprobable);
+    end
+    wait_drained();
+    set_config(CONFIG_DEFAULT);
   endtask
 
   task automatic test_registers();
@@ -2346,8 +2436,8 @@ module colusa_rc_tb;
     endcase
     wait_drained();
 
-    $display("%0d blocks coded, %0d clk cycles, %0d set waits held to the table bound", blocks_leveled, cycle,
-             table_waits_checked);
+    $display("%0d blocks coded, %0d clk cycles, %0d set waits and %0d first cost beats held to the table bound",
+             blocks_leveled, cycle, table_waits_checked, table_costs_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
