@@ -32,7 +32,7 @@ FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/p
   flow/scan_swap.tcl grade/long_life_routing.tcl
 STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/repair.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
 
-.PHONY: synth floorplan place check-floorplan regions picture equivalence early ci-flow clean \
+.PHONY: synth floorplan place check-floorplan regions netlist-def picture equivalence early ci-flow clean \
   scan check-scan cts global-route route eco finish gds views layout equivalence-final picture-final
 
 synth: $(NETLIST)
@@ -153,6 +153,11 @@ regions: $(PLACED)
 	PLACED_DB=$(PLACED) CHECK_REPORT=$(BUILD)/place/regions.rpt $(LAYOUT) scripts/region_utilization.tcl > $(LOGS)/regions.log 2>&1 \
 	  || { tail -n 5 $(LOGS)/regions.log; exit 1; }
 	@cat $(BUILD)/place/regions.rpt
+
+# the synthesized netlist linked alone, with no outline, for checks that read only connections
+netlist-def: $(NETLIST)
+	NETLIST=$(NETLIST) DEF_FILE=$(BUILD)/synth/$(TOP).def $(LAYOUT) scripts/netlist_def.tcl > $(LOGS)/netlist_def.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/netlist_def.log; exit 1; }
 
 picture: $(PLACED)
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/place/place_detail/$(TOP).def \

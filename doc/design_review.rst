@@ -415,3 +415,30 @@ Mutant numbers are those of sign-off's draw.
      - ``random``, ``stalls``, ``lambda``, ``registers``, ``resets``,
        ``minreset`` and ``contexts`` fail on the delayed build; bad inputs
        ``table_bound`` and ``table_bound_cost`` in ``make check-scripts-fail``
+
+Open items of release 1.0
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Sign-off's faults check planted no fault of this block, so no check
+       was shown to fail on a BDPCM lane that differences against the wrong
+       level, a synchronizer one stage short, a residual port without its
+       budget or clock trunks below M5.
+     - minor
+     - Four faults in ``tests/faults``, each a patch and a fault entry of the
+       sign-off configuration. Closed: each is caught by the check named for
+       it, and the same item passes without the patch. Open: the crossings
+       fault is judged on a netlist with no layout, the clock fault on a
+       routed database without the ECO stage, and the timing fault repeats
+       the timing of both modes for itself and for its clean item.
+     - sign-off's faults check, runs ``faults-1`` (testbench, crossings and
+       clock wire) and ``faults-2`` (constrained)

@@ -131,3 +131,31 @@ reason = "bits 95 to 76 of a cost beat are 0 by the interface"
 what = "unread_input"
 names = ["apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "ctx_data[15]", "ctx_data[20]", "ctx_data[21]", "ctx_data[22]", "ctx_data[23]"]
 reason = "unused register bits, and the context word's reserved bits, which the interface says are ignored"
+
+# faults of this block
+[[fault]]
+name = "bdpcm_floor_reference"
+patch = "tests/faults/bdpcm_floor_reference.patch"
+fails = "bench"
+
+# the crossings check reads only connections, so the patched RTL is synthesized and linked with no layout
+[[fault]]
+name = "clk_reset_sync_one_stage"
+patch = "tests/faults/clk_reset_sync_one_stage.patch"
+build = "make synth netlist-def && cp build/colusa_rc/synth/colusa_rc.def build/colusa_rc/final/colusa_rc.def"
+fails = "crossings:synchroniser/u_regs.u_config_crossing.request"
+
+[[fault]]
+name = "res_ready_budget_dropped"
+patch = "tests/faults/res_ready_budget_dropped.patch"
+fails = "constrained:output_delay/func"
+
+# the release's tree is routed again with the trunks on M3 and M4. The ECO stage misses hold on that route, so the
+# check measures the routed database, and -o keeps make from redoing the stages before it
+[[fault]]
+name = "clock_trunk_low_layers"
+patch = "tests/faults/clock_trunk_low_layers.patch"
+build = "make route -o build/colusa_rc/cts/colusa_rc.odb && rm -f build/colusa_rc/eco/colusa_rc.odb build/colusa_rc/final/colusa_rc.odb build/colusa_rc/final/colusa_rc.spef"
+command = "make check-clock-wire -o build/colusa_rc/route/colusa_rc.odb CHECKS=build/colusa_rc/faults/clock_wire"
+says = "lies below M5"
+needs = ["build/colusa_rc/cts/colusa_rc.odb", "build/colusa_rc/final/colusa_rc.odb", "build/colusa_rc/final/colusa_rc.spef"]
