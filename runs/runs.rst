@@ -203,6 +203,17 @@ picoseconds.
      - 356 router markers; sign-off DRC clean
      - 106,685 synthesized, 151,750 placed
      - 20,323 (cells)
+   * - ``release-1.1``
+     - ``378cd95``, clean checkout, empty build folder
+     - ``make signoff``: every stage, sign-off with the block's faults, own
+       checks and reports
+     - +19.5 (SS), +234.2 (FF); sign-off +29.2
+     - 0.0
+     - +28.9 (SS), +12.2 (FF); sign-off +11.9
+     - 29 tracks on 29 gcell edges, one track each
+     - 356 router markers; sign-off DRC clean
+     - 106,685 synthesized, 151,750 placed
+     - 20,323 (cells)
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
@@ -213,10 +224,13 @@ macros' clock pins, the ECO stage and its sign-off runs) and
 :doc:`release_1_0` (the release run from a clean checkout, with the setup
 report and the clock wire table) and :doc:`route_u8` (the supply grid on M8 and
 M9, its two attempts, the ECO stage's clock repair and the comparison with
-release 1.0's grid).
+release 1.0's grid), :doc:`mutants_1_1` (the surviving mutants and the
+table-build check, runs ``mut-1-1`` and ``mut-1-2``), :doc:`faults_1` (the
+block's own faults, runs ``faults-1`` and ``faults-2``) and :doc:`release_1_1`
+(the release run of release 1.1).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
---record`` wrote it from the whole sign-off run on ``route-s4d`` (run
-``so-d2``), and the
+--record`` wrote it from the whole sign-off run on ``route-u8`` (run
+``so-u8``), and the
 record check of later runs compares against it.
