@@ -13,9 +13,10 @@ CLOCK_SPEF ?= $(wildcard $(BUILD)/final/$(TOP).spef)
 
 CLOCK_TABLES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clocks/$(mode)_$(corner).tsv))
 
-.PHONY: checks check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win check-scripts-fail
+.PHONY: checks check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win check-mutant-proof check-scripts-fail
 
-checks: check-floorplan check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win
+checks: check-floorplan check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win \
+  check-mutant-proof
 
 # clock pins by mode and corner
 $(CHECKS)/clocks/%.tsv: $(CLOCK_DB) scripts/measure_clocks.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc \
@@ -61,6 +62,15 @@ check-xreset:
 # every bench run with a check bound into the level buffers, at both accepted settings of S
 check-early-win:
 	python3 scripts/run_early_win.py --work $(CHECKS)/early_win --simulate "$(SIMULATE)" --samples 4 --samples 8
+
+# sequential equivalence of a surviving mutant to the design, on the one unit that it changes
+TABLE_PROOF = python3 scripts/prove_mutant.py --miter tb/proof/rc_table_miter.sv --top rc_table_miter \
+  --files rtl/rc_pkg.sv rtl/rc_clock_gate.sv rtl/rc_table.sv
+
+check-mutant-proof:
+	@mkdir -p $(CHECKS)
+	$(TABLE_PROOF) --patch tests/mutants/table_exponent_reset.patch --work $(CHECKS)/mutant_proof \
+	  --report $(CHECKS)/mutant_proof.rpt
 
 # each check on its bad inputs in tests/cases: it must fail, and for the reason named
 CASES := $(CHECKS)/cases
@@ -111,5 +121,6 @@ check-scripts-fail: $(PLACED)
 	@cp -r rtl $(CASES)/early_win/
 	@patch -s -d $(CASES)/early_win -p1 --fuzz=0 < tests/cases/early_win/started_never_set.patch
 	$(call expect_failure,early_win,early-win check failed,python3 scripts/run_early_win.py --rtl-root $(CASES)/early_win --work $(CASES)/early_win/work --simulate "$(SIMULATE)" --samples 4 --runs "+test=mixed +seed=10")
+	$(call expect_failure,mutant_proof,FAILED: the mutant differs,$(TABLE_PROOF) --patch tests/cases/mutant_proof/dirty_clear_at_reset.patch --work $(CASES)/mutant_proof --report $(CASES)/mutant_proof.rpt)
 	$(abstract_cases)
 	@echo "every check failed on its bad input"
