@@ -407,14 +407,20 @@ Mutant numbers are those of sign-off's draw.
        ``stalls`` and ``mixed`` runs, because the testbench saw a late build
        only through the next block's ``ctx_ready``.
      - minor
-     - Partly closed. The specification bounds a block's first cost beat from
-       its table when no other block is in the pipeline, and the testbench
-       holds every such block to it, with or without a set after it. A build
-       behind other blocks with no set after it, and the bound on a half still
-       draining, stay open.
+     - Closed for every block with a bound. The specification bounds a
+       block's first cost beat from its table and from the block ahead, in
+       cycles in which the pipeline cannot stop, and marks a half as free from
+       the first cost beat of its last reader. The testbench holds every whole
+       block to it, behind others or not, with or without a set after it.
+       Open: a block with no third beat from its first (a 4x4 block that ends
+       a run) has no bound. ``workload`` and ``mixed`` cannot show a late
+       build, nor ``minreset`` one late only after its half drained, because
+       it changes no port there.
      - ``random``, ``stalls``, ``lambda``, ``registers``, ``resets``,
-       ``minreset`` and ``contexts`` fail on the delayed build; bad inputs
-       ``table_bound`` and ``table_bound_cost`` in ``make check-scripts-fail``
+       ``minreset`` and ``contexts`` fail on the delayed build, and all but
+       ``minreset`` on a build delayed only after its half drained (run
+       ``table-bound-2``); bad inputs ``table_bound``, ``table_bound_cost`` and
+       ``table_bound_draining`` in ``make check-scripts-fail``
 
 Open items of release 1.0
 -------------------------

@@ -297,6 +297,16 @@ read can follow in the next cycle. When the half is already free, the times
 below hold exactly. Otherwise the build starts in the cycle after the half
 becomes free, if that is later.
 
+The pipeline can stop only in a cycle in which two blocks have sent their first
+cost beat and the earlier of them has not yet sent its last level beat, because
+a stop waits for the drain of the previous-but-one winner. Every other cycle is
+called steady. A block's first cost beat comes exactly S + 18 cycles without a
+stop after the cycle in which its last samples leave the transpose stage. The
+half that a build writes was last read by the last block ahead of the previous
+build's block, so it is free once 35 - S steady cycles have passed after that
+block's first cost beat (31 at S = 4, 27 at S = 8). A partial block that is
+dropped reads no half and counts as no block here or below.
+
 .. list-table:: Table ready, in ``clk`` cycles
    :header-rows: 1
 
@@ -319,11 +329,22 @@ last word of a set can be taken 31 cycles after the builder takes the block at
 the earliest, so a block with a new set has its table no earlier than 60
 cycles after the builder takes it.
 
-A block's table is seen at the cost port. When every block ahead of it has
-sent its cost and level beats before the cycle in which its first beat is taken,
-the block's first cost beat comes no later than ``W * H / L + S + 28`` cycles
-after the later of two cycles: the one in which its table is ready by the
-bounds above, and the one in which its last beat is taken.
+A block's table is seen at the cost port. Its first cost beat comes no later
+than the later of two cycles:
+
+- the end of ``W * H / L + S + 28`` steady cycles after the later of the cycle
+  in which its table is ready by the bounds above and the one in which its last
+  beat is taken, and
+- the end of ``W * H / L`` steady cycles after the first cost beat of the block
+  ahead of it.
+
+When every block ahead has sent its cost and level beats before the block's
+first beat is taken, every cycle up to its first cost beat is steady and the
+first bound decides. The figures S + 18, 35 - S and ``W * H / L`` were read off
+the design at S = 4 and S = 8 on the twelve bench runs (run ``table-bound-2``)
+and carry no margin. At each setting the closest blocks and builds come exactly
+on them, and every stop came at least two cycles before the earlier block's
+last level beat.
 
 The context port accepts words only while a block waits for its set. Words are
 discarded until one with index 0 arrives, and a word with index 0 always starts

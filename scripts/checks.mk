@@ -117,6 +117,13 @@ check-scripts-fail: $(PLACED)
 	$(call expect_failure,table_bound,table bound: ctx_ready,($(SIMULATE) $(CASES)/table_bound/files.f colusa_rc_tb > $(CASES)/table_bound/simulation.log 2>&1; cat $(CASES)/table_bound/simulation.log; grep -q "^BENCH PASS" $(CASES)/table_bound/simulation.log))
 	@{ echo +test=random; echo +seed=1; sed 1,2d $(CASES)/table_bound/files.f; } > $(CASES)/table_bound/random.f
 	$(call expect_failure,table_bound_cost,table bound: first cost beat,($(SIMULATE) $(CASES)/table_bound/random.f colusa_rc_tb > $(CASES)/table_bound/random.log 2>&1; cat $(CASES)/table_bound/random.log; grep -q "^BENCH PASS" $(CASES)/table_bound/random.log))
+	@rm -rf $(CASES)/table_draining && mkdir -p $(CASES)/table_draining
+	@cp -r rtl $(CASES)/table_draining/
+	@patch -s -d $(CASES)/table_draining -p1 --fuzz=0 < tests/cases/table_bound/table_wait_draining.patch
+	@{ echo +test=lambda; echo +seed=4; echo models/fakeram7_128x64.sv; echo tb/cells/ICGx2_ASAP7_75t_R.sv; \
+	  python3 -c 'import json; print("\n".join("$(CASES)/table_draining/" + name for name in json.load(open("design.json"))["files"]))'; \
+	  echo tb/rc_model_pkg.sv; echo tb/rc_tb_pkg.sv; echo tb/colusa_rc_tb.sv; } > $(CASES)/table_draining/files.f
+	$(call expect_failure,table_bound_draining,table bound: first cost beat,($(SIMULATE) $(CASES)/table_draining/files.f colusa_rc_tb > $(CASES)/table_draining/simulation.log 2>&1; cat $(CASES)/table_draining/simulation.log; grep -q "^BENCH PASS" $(CASES)/table_draining/simulation.log))
 	@rm -rf $(CASES)/early_win && mkdir -p $(CASES)/early_win
 	@cp -r rtl $(CASES)/early_win/
 	@patch -s -d $(CASES)/early_win -p1 --fuzz=0 < tests/cases/early_win/started_never_set.patch

@@ -178,9 +178,14 @@ module colusa_rc_tb;
 
   // table builder, as the ports show it
   localparam int LOCK_CYCLES = 53;
+  localparam int TRANSPOSE_TO_COST = S + 18;
   rc_table_job table_jobs [$];
   rc_table_job ctx_wait_jobs [$];
   rc_table_job in_job;
+  rc_table_job last_whole_job;
+  rc_table_job next_half_user;
+  int steady_counts [$];
+  int steady_total;
   longint table_base;
   bit table_base_cut;
   bit table_fresh;
@@ -188,6 +193,7 @@ module colusa_rc_tb;
   int table_lambda;
   int table_waits_checked;
   int table_costs_checked;
+  int table_costs_open;
   bit trace_tables;
 
   // outputs
@@ -313,7 +319,6 @@ module colusa_rc_tb;
       in_beats = 0;
       in_active = 1'b1;
       start_table_job();
-      in_job.quiet = done_blocks.size() == 0 && expect_cost.size() == 0 && expect_lvl.size() == 0;
       if (in_block.new_ctx) begin
         ctx_wait_tags.push_back(in_block.tag);
         ctx_wait_jobs.push_back(in_job);
@@ -427,16 +432,24 @@ module colusa_rc_tb;
 
   // Table bounds. The builder takes blocks one at a time in block order. A
   // block is in its bank two cycles after its first beat, or by the third
-  // beat taken from then on when a held read parks it. The half being
-  // written is free once the blocks read after the last user of that half
-  // have filled LOCK_CYCLES cycles of the lanes and sent their cost beats.
+  // beat taken from then on when a held read parks it. The half that a build
+  // writes was last read by the last whole block ahead of the build before,
+  // and that block's first cost beat shows when it left the transpose.
   function automatic void start_table_job();
     int lambda;
     bit certain;
+    if (in_job != null && !in_job.cut) begin
+      last_whole_job = in_job;
+    end
     lambda = in_config.lambda_override ? int'(in_config.lambda) : in_block.lambda;
     in_job = new(in_block, lambda, cycle);
+    in_job.ahead = last_whole_job;
+    in_job.half_user = next_half_user;
     certain = in_job.new_ctx || table_fresh || (table_known && lambda != table_lambda);
     in_job.may_build = certain || !table_known || lambda != table_lambda;
+    if (in_job.may_build) begin
+      next_half_user = last_whole_job;
+    end
     if (certain) begin
       table_known = 1'b1;
       table_lambda = lambda;
@@ -467,34 +480,64 @@ module colusa_rc_tb;
     end
   endfunction
 
-  // cost beat by which the half that job index writes is free, 0 when no
-  // block has used it since rst_n, -1 while not yet known
-  function automatic longint half_free_cycle(int index);
-    int last_build;
-    int filled;
-    last_build = -1;
-    for (int i = 0; i < index; i++) begin
-      if (table_jobs[i].may_build) begin
-        last_build = i;
+  // a cycle is steady when the pipeline cannot stop in it, because a stop
+  // needs two blocks past their first cost beat with the earlier still
+  // sending level beats
+  function automatic void count_steady_cycle();
+    int costed;
+    costed = 0;
+    foreach (expect_lvl[i]) begin
+      if (expect_lvl[i].cost_beats > 0) begin
+        costed++;
       end
     end
-    if (last_build < 0) begin
+    if (costed < 2) begin
+      steady_total++;
+    end
+    while (steady_counts.size() <= cycle) begin
+      steady_counts.push_back(steady_total);
+    end
+  endfunction
+
+  // steady cycles after first, up to last
+  function automatic int steady_between(longint first, longint last);
+    if (first >= last) begin
       return 0;
     end
-    filled = 0;
-    for (int i = last_build; i < table_jobs.size(); i++) begin
-      if (table_jobs[i].cut) begin
-        continue;
-      end
-      if (table_jobs[i].cost_cycle < 0) begin
-        return -1;
-      end
-      filled += table_jobs[i].samples / S;
-      if (filled >= LOCK_CYCLES) begin
-        return table_jobs[i].cost_cycle;
+    return steady_counts[last] - steady_counts[first];
+  endfunction
+
+  // cycle of the count-th steady cycle after first, -1 while still ahead
+  function automatic longint steady_after(longint first, int count);
+    longint low;
+    longint high;
+    longint middle;
+    if (steady_between(first, cycle) < count) begin
+      return -1;
+    end
+    low = first + 1;
+    high = cycle;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (steady_between(first, middle) >= count) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
       end
     end
-    return -1;
+    return low;
+  endfunction
+
+  // cycle in which the half that a job writes is free, 0 when no block has
+  // read it since rst_n, -1 while not yet known
+  function automatic longint half_free_cycle(rc_table_job job);
+    if (job.half_user == null) begin
+      return 0;
+    end
+    if (job.half_user.cost_cycle < 0) begin
+      return -1;
+    end
+    return steady_after(job.half_user.cost_cycle, LOCK_CYCLES - TRANSPOSE_TO_COST);
   endfunction
 
   function automatic longint later(longint a, longint b);
@@ -528,12 +571,12 @@ module colusa_rc_tb;
         break;
       end
       if (job.may_build) begin
-        free = half_free_cycle(i);
+        free = half_free_cycle(job);
         if (free < 0) begin
           break;
         end
         start = job.new_ctx ? job.set_cycle + 3 : idle + 3;
-        job.ready_bound = later(start, free) + 26;
+        job.ready_bound = later(start, free + 1) + 26;
       end else begin
         job.ready_bound = idle + 3;
       end
@@ -543,32 +586,68 @@ module colusa_rc_tb;
     end
   endfunction
 
-  // With no other block in the pipeline, the first cost beat comes within W * H / L + S + 28
-  // cycles of the later of the table being ready and the block's last beat, so a build is held
-  // to its bound whether or not a set follows it.
+  // a first cost beat comes within W * H / L + S + 28 steady cycles of the later of its table's
+  // bound and its last beat, or within W * H / L steady cycles of the whole block ahead's first
+  // cost beat, whichever is later
   function automatic void check_table_costs();
     rc_table_job job;
-    longint due;
+    longint table_base_cycle;
     int lines;
+    int table_cycles;
+    int ahead_cycles;
+    int table_need;
+    int ahead_need;
     foreach (table_jobs[i]) begin
       job = table_jobs[i];
-      if (!job.quiet || job.cut || job.cost_checked || job.ready_bound < 0 || job.cost_cycle < 0) begin
+      if (job.cut || job.cost_checked || job.ready_bound < 0 || job.cost_cycle < 0
+          || (job.ahead != null && job.ahead.cost_cycle < 0)) begin
         continue;
       end
       lines = job.block.width < job.block.height ? job.block.width : job.block.height;
       if (lines > S) begin
         lines = S;
       end
-      due = later(job.ready_bound, job.last_cycle) + job.samples / lines + S + 28;
+      table_base_cycle = later(job.ready_bound, job.last_cycle);
+      table_cycles = job.samples / lines + S + 28;
+      ahead_cycles = job.samples / lines;
+      table_need = steady_between(table_base_cycle, job.cost_cycle - 1) - table_cycles + 1;
+      ahead_need = job.ahead == null ? 1 : steady_between(job.ahead.cost_cycle, job.cost_cycle - 1) - ahead_cycles + 1;
       job.cost_checked = 1'b1;
       table_costs_checked++;
       if (trace_tables) begin
-        $display("first cost beat of block tag %02x (%0dx%0d) at cycle %0d, due by %0d", job.block.tag, job.block.width,
-                 job.block.height, job.cost_cycle, due);
+        $display("first cost beat of block tag %02x (%0dx%0d) at cycle %0d, steady cycles to spare %0d from its table, %s from the block ahead",
+                 job.block.tag, job.block.width, job.block.height, job.cost_cycle, -table_need,
+                 job.ahead == null ? "none" : $sformatf("%0d", -ahead_need));
       end
-      if (job.cost_cycle > due) begin
-        fail($sformatf("table bound: first cost beat of block tag %02x at cycle %0d, due by %0d (table ready by %0d, last beat at %0d)",
-                       job.block.tag, job.cost_cycle, due, job.ready_bound, job.last_cycle));
+      if (table_need > 0 && ahead_need > 0) begin
+        fail($sformatf("table bound: first cost beat of block tag %02x at cycle %0d, late by %0d steady cycles (table ready by %0d, last beat at %0d, block ahead's first cost beat at %0d)",
+                       job.block.tag, job.cost_cycle, table_need < ahead_need ? table_need : ahead_need, job.ready_bound,
+                       job.last_cycle, job.ahead == null ? -1 : job.ahead.cost_cycle));
+      end
+    end
+  endfunction
+
+  // a bound still open at the end waits either for steady cycles after the last one, so the
+  // block met it, or for a third beat from a block's first that never came, which leaves it
+  // without a bound
+  function automatic void finish_table_costs();
+    bit no_take;
+    no_take = 1'b0;
+    foreach (table_jobs[i]) begin
+      if (table_jobs[i].ready_bound < 0 && table_jobs[i].taken_cycle < 0) begin
+        no_take = 1'b1;
+      end
+      if (table_jobs[i].cut || table_jobs[i].cost_checked || table_jobs[i].cost_cycle < 0) begin
+        continue;
+      end
+      if (no_take || table_jobs[i].ready_bound >= 0) begin
+        table_costs_open++;
+      end else begin
+        table_costs_checked++;
+      end
+      if (trace_tables) begin
+        $display("first cost beat of block tag %02x at cycle %0d: %s", table_jobs[i].block.tag, table_jobs[i].cost_cycle,
+                 no_take ? "no bound, no third beat from its first" : "bound after the last cycle");
       end
     end
   endfunction
@@ -600,8 +679,7 @@ module colusa_rc_tb;
     end
     while (table_jobs.size() > 2) begin
       if (table_jobs[0].ready_bound < 0 || !(table_jobs[0].checked || !table_jobs[0].new_ctx)
-          || (table_jobs[0].quiet && !table_jobs[0].cut && !table_jobs[0].cost_checked)
-          || table_jobs[1].ready_bound < 0 || !table_jobs[1].may_build) begin
+          || !(table_jobs[0].cut || table_jobs[0].cost_checked)) begin
         break;
       end
       table_base = table_jobs[0].ready_bound;
@@ -798,6 +876,8 @@ module colusa_rc_tb;
     taken_sets.delete();
     table_jobs.delete();
     in_job = null;
+    last_whole_job = null;
+    next_half_user = null;
     table_base = 0;
     table_base_cut = 1'b0;
     table_fresh = 1'b1;
@@ -957,6 +1037,9 @@ module colusa_rc_tb;
       advance_model();
       observe_cost();
       observe_levels();
+    end
+    count_steady_cycle();
+    if (clk_checked) begin
       update_table_bounds();
       check_table_costs();
       check_table_waits();
@@ -2435,9 +2518,10 @@ module colusa_rc_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
+    finish_table_costs();
 
-    $display("%0d blocks coded, %0d clk cycles, %0d set waits and %0d first cost beats held to the table bound",
-             blocks_leveled, cycle, table_waits_checked, table_costs_checked);
+    $display("%0d blocks coded, %0d clk cycles, %0d set waits and %0d first cost beats held to the table bound, %0d without one",
+             blocks_leveled, cycle, table_waits_checked, table_costs_checked, table_costs_open);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

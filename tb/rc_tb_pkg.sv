@@ -218,9 +218,10 @@ package rc_tb_pkg;
     longint ready_bound;
     longint ctx_ready_cycle;
     bit checked;
-    bit quiet;
     longint last_cycle;
     bit cost_checked;
+    rc_table_job ahead;
+    rc_table_job half_user;
 
     function new(rc_block block_in, int lambda_in, longint cycle);
       block = block_in;
@@ -237,9 +238,10 @@ package rc_tb_pkg;
       ready_bound = -1;
       ctx_ready_cycle = -1;
       checked = 1'b0;
-      quiet = 1'b0;
       last_cycle = -1;
       cost_checked = 1'b0;
+      ahead = null;
+      half_user = null;
     endfunction
   endclass
 
