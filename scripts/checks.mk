@@ -13,10 +13,10 @@ CLOCK_SPEF ?= $(wildcard $(BUILD)/final/$(TOP).spef)
 
 CLOCK_TABLES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clocks/$(mode)_$(corner).tsv))
 
-.PHONY: checks check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win check-mutant-proof check-scripts-fail
+.PHONY: checks check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win check-mutant-proof check-lane-order check-scripts-fail
 
 checks: check-floorplan check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win \
-  check-mutant-proof
+  check-mutant-proof check-lane-order
 
 # clock pins by mode and corner
 $(CHECKS)/clocks/%.tsv: $(CLOCK_DB) scripts/measure_clocks.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc \
@@ -64,13 +64,28 @@ check-early-win:
 	python3 scripts/run_early_win.py --work $(CHECKS)/early_win --simulate "$(SIMULATE)" --samples 4 --samples 8
 
 # sequential equivalence of a surviving mutant to the design, on the one unit that it changes
-TABLE_PROOF = python3 scripts/prove_mutant.py --miter tb/proof/rc_table_miter.sv --top rc_table_miter \
+TABLE_PROOF = python3 scripts/prove.py --proof tb/proof/rc_table_miter.sv --top rc_table_miter \
   --files rtl/rc_pkg.sv rtl/rc_clock_gate.sv rtl/rc_table.sv
 
 check-mutant-proof:
 	@mkdir -p $(CHECKS)
 	$(TABLE_PROOF) --patch tests/mutants/table_exponent_reset.patch --work $(CHECKS)/mutant_proof \
 	  --report $(CHECKS)/mutant_proof.rpt
+
+# each lane at S = 4 sends a block's first word no later than its sums, and the next block's first word at
+# least four cycles after them, for every block shape of the specification and every pattern of stops
+LANE_ORDER_FILES := $(filter rtl/rc_pkg.sv rtl/rc_lane_pkg.sv rtl/rc_clock_gate.sv rtl/rc_decision_%.sv rtl/rc_lane%.sv, \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+LANE_PROOF = python3 scripts/prove.py --proof tb/proof/rc_lane_order.sv --top rc_lane_order --engine reach \
+  --timeout 1800 --files $(LANE_ORDER_FILES)
+
+check-lane-order:
+	@mkdir -p $(CHECKS)
+	@status=0; jobs=""; for lane in 0 1 2; do \
+	  $(LANE_PROOF) --parameter LANE=$$lane --work $(CHECKS)/lane_order_$$lane --report $(CHECKS)/lane_order_$$lane.rpt \
+	    > /dev/null & jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; \
+	for lane in 0 1 2; do cat $(CHECKS)/lane_order_$$lane.rpt || status=1; done; exit $$status
 
 # each check on its bad inputs in tests/cases: it must fail, and for the reason named
 CASES := $(CHECKS)/cases
@@ -128,6 +143,7 @@ check-scripts-fail: $(PLACED)
 	@cp -r rtl $(CASES)/early_win/
 	@patch -s -d $(CASES)/early_win -p1 --fuzz=0 < tests/cases/early_win/started_never_set.patch
 	$(call expect_failure,early_win,early-win check failed,python3 scripts/run_early_win.py --rtl-root $(CASES)/early_win --work $(CASES)/early_win/work --simulate "$(SIMULATE)" --samples 4 --runs "+test=mixed +seed=10")
+	$(call expect_failure,lane_order,FAILED: the property fails,$(LANE_PROOF) --parameter LANE=0 --patch tests/cases/lane_order/two_step_blocks.patch --work $(CASES)/lane_order --report $(CASES)/lane_order.rpt)
 	$(call expect_failure,mutant_proof,FAILED: the mutant differs,$(TABLE_PROOF) --patch tests/cases/mutant_proof/dirty_clear_at_reset.patch --work $(CASES)/mutant_proof --report $(CASES)/mutant_proof.rpt)
 	$(abstract_cases)
 	@echo "every check failed on its bad input"
