@@ -63,8 +63,9 @@ check-xreset:
 check-early-win:
 	python3 scripts/run_early_win.py --work $(CHECKS)/early_win --simulate "$(SIMULATE)" --samples 4 --samples 8
 
-# sequential equivalence of a surviving mutant to the design, on the one unit that it changes
-TABLE_PROOF = python3 scripts/prove.py --proof tb/proof/rc_table_miter.sv --top rc_table_miter \
+# sequential equivalence of a surviving mutant to the design, on the one unit that it changes; undefined
+# values are 0 in both copies, so that the two copies make the same choice
+TABLE_PROOF = python3 scripts/prove.py --proof tb/proof/rc_table_miter.sv --top rc_table_miter --undefined zero \
   --files rtl/rc_pkg.sv rtl/rc_clock_gate.sv rtl/rc_table.sv
 
 check-mutant-proof:

@@ -20,7 +20,7 @@ memory_map
 opt
 clk2fflogic
 opt
-setundef -undriven -zero
+setundef -undriven -{undefined}
 setundef -init -zero
 techmap
 opt -fast
@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top")
     parser.add_argument("--samples", type=int, help="SAMPLES_PER_CYCLE of a copy of the design's files")
     parser.add_argument("--engine", choices=sorted(ENGINES), default="dprove")
+    parser.add_argument("--undefined", choices=["anyseq", "zero"], default="anyseq",
+                        help="undefined values free in every step, or 0 (the same in both copies of a miter)")
     parser.add_argument("--files", nargs="+", required=True, help="the design's files that the unit needs")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
@@ -120,7 +122,8 @@ def main():
     build_log = os.path.join(args.work, "build.log")
     with open(os.path.join(args.work, "build.ys"), "w") as script:
         parameters = " ".join(f"-G {parameter}" for parameter in args.parameter)
-        script.write(BUILD_SCRIPT.format(files=" ".join(files), top=args.top, parameters=parameters, aiger=aiger))
+        script.write(BUILD_SCRIPT.format(files=" ".join(files), top=args.top, parameters=parameters,
+                                         undefined=args.undefined, aiger=aiger))
     result = subprocess.run(["yosys", "-q", "-l", build_log, "-s", os.path.join(args.work, "build.ys")],
                             capture_output=True, text=True)
     if result.returncode != 0 or not os.path.isfile(aiger):
