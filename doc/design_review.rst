@@ -384,24 +384,30 @@ Mutant numbers are those of sign-off's draw.
        survived. The value is reloaded before any table is written, so no port
        shows it.
      - minor
-     - Open. The equivalence proof of the table builder with the mutant did
-       not finish.
-     - survivor in runs ``mut-1-1`` and ``mut-1-2``; no proof finished
+     - Closed. A miter of the table builder with the mutant is proved
+       equivalent in function mode (run ``mutant-proof-1``). Sign-off's own
+       proof still gives up, so its check counts the mutant as a survivor.
+     - ``make check-mutant-proof``; bad input ``mutant_proof`` in ``make
+       check-scripts-fail``
    * - T4
      - Mutant 5 (the level buffers' free test for a horizontal winner that has
        not taken its first word) survived.
      - minor
-     - Open. The lanes never send the sums ahead of the first word, so the case
-       does not arise at S = 4 or S = 8, and the mutant passes every bench run
-       at both settings.
-     - ``make check-early-win`` (asserts the case never arises, 24 runs);
-       survivor in runs ``mut-1-1`` and ``mut-1-2``
+     - Partly closed. Each lane at S = 4 is proved to send a block's first
+       word no later than its sums, and the next block's first word at least
+       four cycles after them, for every block shape of the specification (run
+       ``lane-order-1``). That no win then comes before a lane's first word
+       rests on reading the cost unit, the level buffers and the quantizer.
+       Open: the proof at S = 8 did not finish, and the mutant is not caught.
+     - ``make check-lane-order``; ``make check-early-win`` (24 runs); bad input
+       ``lane_order``; survivor in runs ``mut-1-1`` and ``mut-1-2``
    * - T5
      - Mutant 98 of the control draw (the cost unit's record of the enabled
        lanes for the level buffers) survived.
      - minor
-     - Open, as T4. The record serves only a win before a lane's first word.
-     - ``make check-early-win``; survivor in runs ``mut-1-1`` and ``mut-1-2``
+     - Partly closed, as T4. The record serves only a win before an enabled
+       lane's first word.
+     - as T4
    * - T6
      - A table build delayed by 8 cycles passed the ``workload``, ``random``,
        ``stalls`` and ``mixed`` runs, because the testbench saw a late build
