@@ -131,6 +131,13 @@ and 35 for the horizontal lane. At S = 8 the order rests on ``make check-early-w
 whose twelve runs at S = 8 see no winner without its first word, and on the
 comment in the lane's RTL that gives the same margins.
 
+A third model fed the TS lane from the transpose stage and the quantizer
+themselves, with the residual buffers' outputs and the table state free and the
+lane enabled in every block, to replace the block shapes of the specification
+by the design's own. It gave no answer in 40 minutes: exact reachability had
+reached step 37, property-directed reachability step 43, and bounded search
+found no counterexample in 80 steps.
+
 Also tried and not kept: the early-win property on the whole block with the
 SRAMs' read data free (no answer from property-directed reachability or from
 localization after about an hour), and on the lanes, the cost unit and the level
