@@ -126,10 +126,14 @@ The rest of the argument was read from the RTL and is not proved:
   stage and the quantizer send only such blocks, and hold their outputs
   during a stop, was not proved.
 
-At S = 8 the proof did not finish. Exact reachability stopped at its limit of 30 minutes after 40 steps for the TS lane
-and 35 for the horizontal lane. At S = 8 the order rests on ``make check-early-win``,
-whose twelve runs at S = 8 see no winner without its first word, and on the
-comment in the lane's RTL that gives the same margins.
+At S = 8 the proof did not finish. Exact reachability stopped at a limit of
+30 minutes after 40 steps for the TS lane and 35 for the horizontal lane. Run
+again with ``scripts/prove.py --samples 8``, the TS lane's proof ended without
+an answer after 55 minutes at step 46, and the horizontal lane's reached its
+limit of 110 minutes at step 40, both with the reachable set still growing. At
+S = 8 the order rests on ``make check-early-win``, whose twelve runs at S = 8
+see no winner without its first word, and on the comment in the lane's RTL
+that gives the same margins.
 
 A third model fed the TS lane from the transpose stage and the quantizer
 themselves, with the residual buffers' outputs and the table state free and the
