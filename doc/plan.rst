@@ -288,14 +288,18 @@ The builder takes blocks one at a time and in block order. It takes a block in
 the later of two cycles: the one in which the table of the block ahead is
 ready, and the second cycle after the block's first beat is taken. A first beat
 that waits behind a held last read of its bank moves the second one later, but
-never past the cycle in which the third beat from it is taken. A build writes
-the half that the table in use does not, and starts once that half is free: no
-block that reads it is left in the transpose stage, and 53 cycles without a
-pipeline stop have passed since, the time its last samples take to leave the
-lanes. A table is ready 26 cycles after its build starts, and the block's first
-read can follow in the next cycle. When the half is already free, the times
-below hold exactly. Otherwise the build starts in the cycle after the half
-becomes free, if that is later.
+never past the cycle in which the third beat from it is taken, nor past the
+first cost beat of the second whole block ahead of it since ``rst_n``. That
+block filled the same bank, because a block cut short leaves its bank to the
+next one, and its last read of the bank comes before its last samples leave the
+transpose stage, more than S + 18 cycles before its first cost beat. A build
+writes the half that the table in use does not, and starts once that half is
+free: no block that reads it is left in the transpose stage, and 53 cycles
+without a pipeline stop have passed since, the time its last samples take to
+leave the lanes. A table is ready 26 cycles after its build starts, and the
+block's first read can follow in the next cycle. When the half is already free,
+the times below hold exactly. Otherwise the build starts in the cycle after the
+half becomes free, if that is later.
 
 The pipeline can stop only in a cycle in which two blocks have sent their first
 cost beat and the earlier of them has not yet sent its last level beat, because
