@@ -140,6 +140,14 @@ check-scripts-fail: $(PLACED)
 	  python3 -c 'import json; print("\n".join("$(CASES)/table_draining/" + name for name in json.load(open("design.json"))["files"]))'; \
 	  echo tb/rc_model_pkg.sv; echo tb/rc_tb_pkg.sv; echo tb/colusa_rc_tb.sv; } > $(CASES)/table_draining/files.f
 	$(call expect_failure,table_bound_draining,table bound: first cost beat,($(SIMULATE) $(CASES)/table_draining/files.f colusa_rc_tb > $(CASES)/table_draining/simulation.log 2>&1; cat $(CASES)/table_draining/simulation.log; grep -q "^BENCH PASS" $(CASES)/table_draining/simulation.log))
+	@rm -rf $(CASES)/table_run_end && mkdir -p $(CASES)/table_run_end
+	@cp -r rtl $(CASES)/table_run_end/
+	@patch -s -d $(CASES)/table_run_end -p1 --fuzz=0 < tests/cases/table_bound/table_wait_run_end.patch
+	@{ echo +test=minreset; echo +seed=8; echo models/fakeram7_128x64.sv; echo tb/cells/ICGx2_ASAP7_75t_R.sv; \
+	  python3 -c 'import json; print("\n".join("$(CASES)/table_run_end/" + name for name in json.load(open("design.json"))["files"]))'; \
+	  echo tb/rc_model_pkg.sv; echo tb/rc_tb_pkg.sv; echo tb/colusa_rc_tb.sv; } > $(CASES)/table_run_end/files.f
+# block tag 77 ends the run with two beats, so only the first cost beat of the second whole block ahead bounds its take
+	$(call expect_failure,table_bound_run_end,table bound: first cost beat of block tag 77,($(SIMULATE) $(CASES)/table_run_end/files.f colusa_rc_tb > $(CASES)/table_run_end/simulation.log 2>&1; cat $(CASES)/table_run_end/simulation.log; grep -q "^BENCH PASS" $(CASES)/table_run_end/simulation.log))
 	@rm -rf $(CASES)/early_win && mkdir -p $(CASES)/early_win
 	@cp -r rtl $(CASES)/early_win/
 	@patch -s -d $(CASES)/early_win -p1 --fuzz=0 < tests/cases/early_win/started_never_set.patch

@@ -431,10 +431,12 @@ module colusa_rc_tb;
   endfunction
 
   // Table bounds. The builder takes blocks one at a time in block order. A
-  // block is in its bank two cycles after its first beat, or by the third
-  // beat taken from then on when a held read parks it. The half that a build
-  // writes was last read by the last whole block ahead of the build before,
-  // and that block's first cost beat shows when it left the transpose.
+  // block is in its bank two cycles after its first beat. When a held read
+  // parks it, it is in by the third beat taken from then on or by the first
+  // cost beat of the second whole block ahead, which filled the same bank,
+  // whichever comes first. The half that a build writes was last read by the
+  // last whole block ahead of the build before, and that block's first cost
+  // beat shows when it left the transpose.
   function automatic void start_table_job();
     int lambda;
     bit certain;
@@ -444,6 +446,10 @@ module colusa_rc_tb;
     lambda = in_config.lambda_override ? int'(in_config.lambda) : in_block.lambda;
     in_job = new(in_block, lambda, cycle);
     in_job.ahead = last_whole_job;
+    in_job.bank_ahead = last_whole_job == null ? null : last_whole_job.ahead;
+    if (in_job.bank_ahead != null && in_job.bank_ahead.cost_cycle >= 0) begin
+      in_job.taken_cycle = in_job.first_cycle + 2;
+    end
     in_job.half_user = next_half_user;
     certain = in_job.new_ctx || table_fresh || (table_known && lambda != table_lambda);
     in_job.may_build = certain || !table_known || lambda != table_lambda;
@@ -474,8 +480,17 @@ module colusa_rc_tb;
       if (table_jobs[i].taken_cycle < 0 && table_jobs[i].first_cycle < cycle) begin
         table_jobs[i].beats_seen++;
         if (table_jobs[i].beats_seen == 3) begin
-          table_jobs[i].taken_cycle = cycle > table_jobs[i].first_cycle + 2 ? cycle : table_jobs[i].first_cycle + 2;
+          table_jobs[i].taken_cycle = later(cycle, table_jobs[i].first_cycle + 2);
         end
+      end
+    end
+  endfunction
+
+  // a block parked in the bank of a whole block is taken by that block's first cost beat at the latest
+  function automatic void count_table_cost(rc_table_job costed);
+    foreach (table_jobs[i]) begin
+      if (table_jobs[i].taken_cycle < 0 && table_jobs[i].bank_ahead == costed) begin
+        table_jobs[i].taken_cycle = later(cycle, table_jobs[i].first_cycle + 2);
       end
     end
   endfunction
@@ -628,8 +643,8 @@ module colusa_rc_tb;
   endfunction
 
   // a bound still open at the end waits either for steady cycles after the last one, so the
-  // block met it, or for a third beat from a block's first that never came, which leaves it
-  // without a bound
+  // block met it, or for a take that never became known, which leaves it without a bound. Only
+  // a block with fewer than two whole blocks ahead of it since rst_n can lack a take.
   function automatic void finish_table_costs();
     bit no_take;
     no_take = 1'b0;
@@ -647,7 +662,7 @@ module colusa_rc_tb;
       end
       if (trace_tables) begin
         $display("first cost beat of block tag %02x at cycle %0d: %s", table_jobs[i].block.tag, table_jobs[i].cost_cycle,
-                 no_take ? "no bound, no third beat from its first" : "bound after the last cycle");
+                 no_take ? "no bound, a take up to it not known" : "bound after the last cycle");
       end
     end
   endfunction
@@ -725,6 +740,7 @@ module colusa_rc_tb;
       foreach (table_jobs[i]) begin
         if (table_jobs[i].block == e.block) begin
           table_jobs[i].cost_cycle = cycle;
+          count_table_cost(table_jobs[i]);
         end
       end
     end

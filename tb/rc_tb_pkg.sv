@@ -221,6 +221,7 @@ package rc_tb_pkg;
     longint last_cycle;
     bit cost_checked;
     rc_table_job ahead;
+    rc_table_job bank_ahead;
     rc_table_job half_user;
 
     function new(rc_block block_in, int lambda_in, longint cycle);
@@ -241,6 +242,7 @@ package rc_tb_pkg;
       last_cycle = -1;
       cost_checked = 1'b0;
       ahead = null;
+      bank_ahead = null;
       half_user = null;
     endfunction
   endclass
