@@ -413,20 +413,23 @@ Mutant numbers are those of sign-off's draw.
        ``stalls`` and ``mixed`` runs, because the testbench saw a late build
        only through the next block's ``ctx_ready``.
      - minor
-     - Closed for every block with a bound. The specification bounds a
-       block's first cost beat from its table and from the block ahead, in
-       cycles in which the pipeline cannot stop, and marks a half as free from
-       the first cost beat of its last reader. The testbench holds every whole
-       block to it, behind others or not, with or without a set after it.
-       Open: a block with no third beat from its first (a 4x4 block that ends
-       a run) has no bound. ``workload`` and ``mixed`` cannot show a late
-       build, nor ``minreset`` one late only after its half drained, because
-       it changes no port there.
+     - Closed. The specification bounds a block's first cost beat from its
+       table and from the block ahead, in cycles in which the pipeline cannot
+       stop, marks a half as free from the first cost beat of its last reader,
+       and bounds the builder's take of a parked block by the first cost beat
+       of the second whole block ahead. The testbench holds every whole block
+       to it, behind others or not, with or without a set after it, and at the
+       end of a run. Still open as weaknesses: ``workload`` and ``mixed``
+       cannot show a late build, nor ``minreset`` one late only after its half
+       drained, because it changes no port there, and the figures rest on the
+       bench runs.
      - ``random``, ``stalls``, ``lambda``, ``registers``, ``resets``,
        ``minreset`` and ``contexts`` fail on the delayed build, and all but
        ``minreset`` on a build delayed only after its half drained (run
-       ``table-bound-2``); bad inputs ``table_bound``, ``table_bound_cost`` and
-       ``table_bound_draining`` in ``make check-scripts-fail``
+       ``table-bound-2``), ``minreset`` with seed 8 on a build delayed at the
+       end of a run (run ``table-bound-3``); bad inputs ``table_bound``,
+       ``table_bound_cost``, ``table_bound_draining`` and
+       ``table_bound_run_end`` in ``make check-scripts-fail``
 
 Open items of release 1.0
 -------------------------

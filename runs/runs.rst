@@ -228,9 +228,10 @@ release 1.0's grid), :doc:`mutants_1_1` (the surviving mutants and the
 table-build check, runs ``mut-1-1`` and ``mut-1-2``), :doc:`faults_1` (the
 block's own faults, runs ``faults-1`` and ``faults-2``), :doc:`release_1_1`
 (the release run of release 1.1), :doc:`table_bound_2` (the table-build
-bound behind other blocks, run ``table-bound-2``) and :doc:`mutants_1_2` (the
+bound behind other blocks, run ``table-bound-2``), :doc:`mutants_1_2` (the
 proofs for the surviving mutants, runs ``mutant-proof-1`` and
-``lane-order-1``).
+``lane-order-1``) and :doc:`table_bound_3` (the table bound of a block that
+ends a run, run ``table-bound-3``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
