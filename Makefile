@@ -196,7 +196,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-ci: function-signoff check-early-win check-mutant-proof check-lane-order ci-flow check-scripts-fail
+ci: function-signoff check-early-win check-mutant-proof check-lane-order check-win-order ci-flow check-scripts-fail
 
 # whole sign-off: every stage to the GDS and views, the command, then the project's own measurements
 .PHONY: signoff

@@ -13,10 +13,10 @@ CLOCK_SPEF ?= $(wildcard $(BUILD)/final/$(TOP).spef)
 
 CLOCK_TABLES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clocks/$(mode)_$(corner).tsv))
 
-.PHONY: checks check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win check-mutant-proof check-lane-order check-scripts-fail
+.PHONY: checks check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win check-mutant-proof check-lane-order check-win-order check-scripts-fail
 
 checks: check-floorplan check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win \
-  check-mutant-proof check-lane-order
+  check-mutant-proof check-lane-order check-win-order
 
 # clock pins by mode and corner
 $(CHECKS)/clocks/%.tsv: $(CLOCK_DB) scripts/measure_clocks.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc \
@@ -88,6 +88,25 @@ check-lane-order:
 	done; for job in $$jobs; do wait $$job || status=1; done; \
 	for lane in 0 1 2; do cat $(CHECKS)/lane_order_$$lane.rpt || status=1; done; exit $$status
 
+# the lanes' sum pulses coincide at both settings of S, and the cost unit with the level buffers never wins a
+# lane that took part in the block before its first word, while the lanes keep to the order proved above
+WIN_ORDER_FILES := $(filter rtl/rc_pkg.sv rtl/rc_clock_gate.sv rtl/rc_cost.sv rtl/rc_lvl_buf.sv rtl/rc_lvl_skid.sv, \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) tb/proof/rc_sram_free.sv
+WIN_PROOF = python3 scripts/prove.py --proof tb/proof/rc_win_order.sv --top rc_win_order --engine pdr --clocks enables \
+  --timeout 900 --files $(WIN_ORDER_FILES)
+ALIGN_PROOF = python3 scripts/prove.py --proof tb/proof/rc_lane_sum_align.sv --top rc_lane_sum_align --timeout 900 \
+  --files $(LANE_ORDER_FILES)
+
+check-win-order:
+	@mkdir -p $(CHECKS)
+	@status=0; jobs=""; for samples in 4 8; do \
+	  $(ALIGN_PROOF) --samples $$samples --work $(CHECKS)/sum_align_$$samples --report $(CHECKS)/sum_align_$$samples.rpt \
+	    > /dev/null & jobs="$$jobs $$!"; \
+	done; \
+	$(WIN_PROOF) --work $(CHECKS)/win_order --report $(CHECKS)/win_order.rpt > /dev/null || status=1; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for report in sum_align_4 sum_align_8 win_order; do cat $(CHECKS)/$$report.rpt || status=1; done; exit $$status
+
 # each check on its bad inputs in tests/cases: it must fail, and for the reason named
 CASES := $(CHECKS)/cases
 CLOCK_CASE := tests/cases/clock_tree
@@ -153,6 +172,8 @@ check-scripts-fail: $(PLACED)
 	@patch -s -d $(CASES)/early_win -p1 --fuzz=0 < tests/cases/early_win/started_never_set.patch
 	$(call expect_failure,early_win,early-win check failed,python3 scripts/run_early_win.py --rtl-root $(CASES)/early_win --work $(CASES)/early_win/work --simulate "$(SIMULATE)" --samples 4 --runs "+test=mixed +seed=10")
 	$(call expect_failure,lane_order,FAILED: the property fails,$(LANE_PROOF) --parameter LANE=0 --patch tests/cases/lane_order/two_step_blocks.patch --work $(CASES)/lane_order --report $(CASES)/lane_order.rpt)
+	$(call expect_failure,win_order,FAILED: the property fails,$(WIN_PROOF) --replace --patch tests/cases/early_win/started_never_set.patch --work $(CASES)/win_order --report $(CASES)/win_order.rpt)
+	$(call expect_failure,sum_align,FAILED: the property fails,$(ALIGN_PROOF) --replace --patch tests/cases/lane_sum_align/vertical_sums_ignore_stop.patch --work $(CASES)/sum_align --report $(CASES)/sum_align.rpt)
 	$(call expect_failure,mutant_proof,FAILED: the mutant differs,$(TABLE_PROOF) --patch tests/cases/mutant_proof/dirty_clear_at_reset.patch --work $(CASES)/mutant_proof --report $(CASES)/mutant_proof.rpt)
 	$(abstract_cases)
 	@echo "every check failed on its bad input"

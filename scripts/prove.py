@@ -9,8 +9,9 @@ import time
 
 CELL_MODELS = ["tb/cells/ICGx2_ASAP7_75t_R.sv"]
 
-# the unit with its property as outputs, every clock edge a step of its own and registers from 0
-BUILD_SCRIPT = """read_slang {files} --top {top} {parameters}
+# the unit with its property as outputs and registers from 0. With clk2fflogic every clock edge is a step
+# of its own; with the clock gates turned into load enables (scripts/clock_gates.py) every cycle is one
+READ_SCRIPT = """read_slang {files} --top {top} {parameters}
 hierarchy -top {top}
 proc
 flatten
@@ -18,8 +19,12 @@ memory -nomap
 opt_clean
 memory_map
 opt
-clk2fflogic
-opt
+"""
+
+FFLOGIC_SCRIPT = """clk2fflogic
+"""
+
+WRITE_SCRIPT = """opt
 setundef -undriven -{undefined}
 setundef -init -zero
 techmap
@@ -37,6 +42,7 @@ write_aiger -zinit {aiger}
 ENGINES = {
     "dprove": "read_aiger {aiger}; strash; print_stats; dprove -v",
     "reach": "read_aiger {aiger}; strash; scleanup; print_stats; reach -v -B 200000000",
+    "pdr": "read_aiger {aiger}; strash; scleanup; print_stats; pdr -v",
 }
 
 
@@ -58,6 +64,10 @@ def main():
     parser.add_argument("--engine", choices=sorted(ENGINES), default="dprove")
     parser.add_argument("--undefined", choices=["anyseq", "zero"], default="anyseq",
                         help="undefined values free in every step, or 0 (the same in both copies of a miter)")
+    parser.add_argument("--clocks", choices=["fflogic", "enables"], default="fflogic",
+                        help="clock edges as steps of their own, or the clock gates turned into load enables")
+    parser.add_argument("--replace", action="store_true",
+                        help="a patch of the design takes the place of the file that it patches")
     parser.add_argument("--files", nargs="+", required=True, help="the design's files that the unit needs")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
@@ -95,19 +105,30 @@ def main():
             patched = re.findall(r"^\+\+\+ b/(\S+)", patch_text.read(), re.M)
         if not patched:
             return fail(f"{args.patch} changes no file")
+        # a file of the design at another setting of S is patched from its copy
+        sources = {}
+        for path in files:
+            for name in patched:
+                if os.path.normpath(path).endswith(os.path.normpath(name)):
+                    sources[name] = path
         for path in patched:
             os.makedirs(os.path.dirname(os.path.join(mutant_root, path)), exist_ok=True)
-            shutil.copyfile(path, os.path.join(mutant_root, path))
+            shutil.copyfile(sources.get(path, path), os.path.join(mutant_root, path))
         with open(args.patch) as patch_text:
             result = subprocess.run(["patch", "-s", "-d", mutant_root, "-p1", "--fuzz=0"], stdin=patch_text,
                                     capture_output=True, text=True)
         if result.returncode != 0:
             return fail(f"{args.patch} does not apply: {result.stdout}{result.stderr}")
-        # a patch of the proof itself takes its place, and a patch of the design stands beside it
+        # a patch of the proof itself takes its place, and a patch of the design stands beside it (a mutant
+        # that renames its module) or, with --replace, in place of the file that it patches
         proof = args.proof
         for path in patched:
             if path == args.proof:
                 proof = os.path.join(mutant_root, path)
+            elif args.replace:
+                if path not in sources:
+                    return fail(f"{args.patch} patches {path}, which is not among the files")
+                files[files.index(sources[path])] = os.path.join(mutant_root, path)
             else:
                 files.append(os.path.join(mutant_root, path))
     else:
@@ -120,12 +141,23 @@ def main():
 
     aiger = os.path.join(args.work, "proof.aig")
     build_log = os.path.join(args.work, "build.log")
-    with open(os.path.join(args.work, "build.ys"), "w") as script:
-        parameters = " ".join(f"-G {parameter}" for parameter in args.parameter)
-        script.write(BUILD_SCRIPT.format(files=" ".join(files), top=args.top, parameters=parameters,
-                                         undefined=args.undefined, aiger=aiger))
-    result = subprocess.run(["yosys", "-q", "-l", build_log, "-s", os.path.join(args.work, "build.ys")],
-                            capture_output=True, text=True)
+    parameters = " ".join(f"-G {parameter}" for parameter in args.parameter)
+    read = READ_SCRIPT.format(files=" ".join(files), top=args.top, parameters=parameters)
+    write = WRITE_SCRIPT.format(undefined=args.undefined, aiger=aiger)
+    if args.clocks == "fflogic":
+        with open(os.path.join(args.work, "build.ys"), "w") as script:
+            script.write(read + FFLOGIC_SCRIPT + write)
+        command = ["yosys", "-q", "-l", build_log, "-s", os.path.join(args.work, "build.ys")]
+        environment = None
+    else:
+        for stage, text in (("read", read), ("write", write)):
+            with open(os.path.join(args.work, f"{stage}.ys"), "w") as script:
+                script.write(text)
+        command = ["yosys", "-q", "-l", build_log, "-y", os.path.join(os.path.dirname(__file__), "clock_gates.py")]
+        environment = dict(os.environ, PROOF_READ=os.path.join(args.work, "read.ys"),
+                           PROOF_WRITE=os.path.join(args.work, "write.ys"))
+    result = subprocess.run(command, capture_output=True, text=True, env=environment)
+    built = result.stdout
     if result.returncode != 0 or not os.path.isfile(aiger):
         return fail(f"the proof did not build (see {build_log}): {result.stderr.strip()[-400:]}")
 
@@ -145,12 +177,15 @@ def main():
     plain = re.sub(r"\x1b\[[0-9;]*m", "", text)
     summary = [line.strip() for line in plain.splitlines()
                if re.search(r"latches|Latch-corr|K-step|Invariant|Verification of invariant|was asserted in frame"
-                            r"|Networks are|Property UNDECIDED|No output failed|i/o =|Reachability analysis|proved unreachable",
+                            r"|Networks are|Property UNDECIDED|No output failed|i/o =|Reachability analysis|proved unreachable"
+                            r"|Property proved",
                             line, re.I)]
-    proved = re.search(r"^(Networks are equivalent\.|The miter is proved unreachable)", text, re.M) is not None
+    summary = [line.strip() for line in built.splitlines() if line.startswith("clock gates to enables")] + summary
+    proved = re.search(r"^(Networks are equivalent\.|The miter is proved unreachable|Property proved\.)", text,
+                       re.M) is not None
     found = re.search(r"^(Networks are not equivalent\.|Output \d+ of miter .* was asserted in frame)", text,
                       re.M) is not None
-    mutant = args.patch is not None and proof == args.proof
+    mutant = args.patch is not None and proof == args.proof and not args.replace
     what = "the mutant" if mutant else "the property"
     if proved and not found:
         verdict = "PROVED: the mutant is equivalent to the design" if mutant else "PROVED: the property holds"
