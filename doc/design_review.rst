@@ -393,20 +393,29 @@ Mutant numbers are those of sign-off's draw.
      - Mutant 5 (the level buffers' free test for a horizontal winner that has
        not taken its first word) survived.
      - minor
-     - Partly closed. Each lane at S = 4 is proved to send a block's first
-       word no later than its sums, and the next block's first word at least
-       four cycles after them, for every block shape of the specification (run
-       ``lane-order-1``). That no win then comes before a lane's first word
-       rests on reading the cost unit, the level buffers and the quantizer.
-       Open: the proof at S = 8 did not finish, and the mutant is not caught.
-     - ``make check-lane-order``; ``make check-early-win`` (24 runs); bad input
-       ``lane_order``; survivor in runs ``mut-1-1`` and ``mut-1-2``
+     - Closed at S = 4. Each lane is proved to send a block's first word no
+       later than its sums, and the next block's first word at least four
+       cycles after them, for every block shape of the specification (run
+       ``lane-order-1``). The lanes' sum pulses are proved to coincide, and the
+       cost unit and the level buffers, fed lanes that keep that order, are
+       proved never to win a lane before its first word is marked taken, the
+       only case in which the mutant acts (run ``win-order-1``). The early-win
+       assertion holds in every bench run at S = 4 and S = 8. Open: the top
+       level's wiring, the blocks' lane enables and the quantizer's block
+       shapes rest on reading, the lane proof covers neither a lane disabled in
+       a block nor S = 8, and sign-off's check still counts the mutant as a
+       survivor.
+     - ``make check-lane-order``; ``make check-win-order``; ``make
+       check-early-win`` (24 runs); bad inputs ``lane_order``, ``win_order``,
+       ``sum_align`` and ``early_win``; survivor in runs ``mut-1-1`` and
+       ``mut-1-2``
    * - T5
      - Mutant 98 of the control draw (the cost unit's record of the enabled
        lanes for the level buffers) survived.
      - minor
-     - Partly closed, as T4. The record serves only a win before an enabled
-       lane's first word.
+     - Closed at S = 4, as T4. The record is read only at a win for a lane
+       that took part and has not marked the block's first word as taken,
+       which the same proofs show is never reached.
      - as T4
    * - T6
      - A table build delayed by 8 cycles passed the ``workload``, ``random``,

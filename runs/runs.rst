@@ -230,8 +230,10 @@ block's own faults, runs ``faults-1`` and ``faults-2``), :doc:`release_1_1`
 (the release run of release 1.1), :doc:`table_bound_2` (the table-build
 bound behind other blocks, run ``table-bound-2``), :doc:`mutants_1_2` (the
 proofs for the surviving mutants, runs ``mutant-proof-1`` and
-``lane-order-1``) and :doc:`table_bound_3` (the table bound of a block that
-ends a run, run ``table-bound-3``).
+``lane-order-1``), :doc:`table_bound_3` (the table bound of a block that
+ends a run, run ``table-bound-3``) and :doc:`win_order_1` (the proofs that the
+cost unit and the level buffers never win a lane before its first word, run
+``win-order-1``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
