@@ -73,20 +73,22 @@ check-mutant-proof:
 	$(TABLE_PROOF) --patch tests/mutants/table_exponent_reset.patch --work $(CHECKS)/mutant_proof \
 	  --report $(CHECKS)/mutant_proof.rpt
 
-# each lane at S = 4 sends a block's first word no later than its sums, and the next block's first word at
-# least four cycles after them, for every block shape of the specification and every pattern of stops
+# each lane at both settings of S sends a block's first word no later than its sums, and the next block's
+# first word at least four cycles after them, for every block shape of the specification and every pattern
+# of stops
 LANE_ORDER_FILES := $(filter rtl/rc_pkg.sv rtl/rc_lane_pkg.sv rtl/rc_clock_gate.sv rtl/rc_decision_%.sv rtl/rc_lane%.sv, \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-LANE_PROOF = python3 scripts/prove.py --proof tb/proof/rc_lane_order.sv --top rc_lane_order --engine reach \
-  --timeout 1800 --files $(LANE_ORDER_FILES)
+LANE_PROOF = python3 scripts/prove.py --proof tb/proof/rc_lane_order.sv --top rc_lane_order --engine reach --clocks enables \
+  --timeout 900 --files $(LANE_ORDER_FILES)
 
 check-lane-order:
 	@mkdir -p $(CHECKS)
-	@status=0; jobs=""; for lane in 0 1 2; do \
-	  $(LANE_PROOF) --parameter LANE=$$lane --work $(CHECKS)/lane_order_$$lane --report $(CHECKS)/lane_order_$$lane.rpt \
-	    > /dev/null & jobs="$$jobs $$!"; \
-	done; for job in $$jobs; do wait $$job || status=1; done; \
-	for lane in 0 1 2; do cat $(CHECKS)/lane_order_$$lane.rpt || status=1; done; exit $$status
+	@status=0; jobs=""; for samples in 4 8; do for lane in 0 1 2; do \
+	  $(LANE_PROOF) --samples $$samples --parameter LANE=$$lane --work $(CHECKS)/lane_order_$${samples}_$$lane \
+	    --report $(CHECKS)/lane_order_$${samples}_$$lane.rpt > /dev/null & jobs="$$jobs $$!"; \
+	done; done; for job in $$jobs; do wait $$job || status=1; done; \
+	for samples in 4 8; do for lane in 0 1 2; do cat $(CHECKS)/lane_order_$${samples}_$$lane.rpt || status=1; done; done; \
+	exit $$status
 
 # the lanes' sum pulses coincide at both settings of S, and the cost unit with the level buffers never wins a
 # lane that took part in the block before its first word, while the lanes keep to the order proved above
@@ -171,7 +173,7 @@ check-scripts-fail: $(PLACED)
 	@cp -r rtl $(CASES)/early_win/
 	@patch -s -d $(CASES)/early_win -p1 --fuzz=0 < tests/cases/early_win/started_never_set.patch
 	$(call expect_failure,early_win,early-win check failed,python3 scripts/run_early_win.py --rtl-root $(CASES)/early_win --work $(CASES)/early_win/work --simulate "$(SIMULATE)" --samples 4 --runs "+test=mixed +seed=10")
-	$(call expect_failure,lane_order,FAILED: the property fails,$(LANE_PROOF) --parameter LANE=0 --patch tests/cases/lane_order/two_step_blocks.patch --work $(CASES)/lane_order --report $(CASES)/lane_order.rpt)
+	$(call expect_failure,lane_order,FAILED: the property fails,$(LANE_PROOF) --samples 8 --parameter LANE=0 --patch tests/cases/lane_order/two_step_blocks.patch --work $(CASES)/lane_order --report $(CASES)/lane_order.rpt)
 	$(call expect_failure,win_order,FAILED: the property fails,$(WIN_PROOF) --replace --patch tests/cases/early_win/started_never_set.patch --work $(CASES)/win_order --report $(CASES)/win_order.rpt)
 	$(call expect_failure,sum_align,FAILED: the property fails,$(ALIGN_PROOF) --replace --patch tests/cases/lane_sum_align/vertical_sums_ignore_stop.patch --work $(CASES)/sum_align --report $(CASES)/sum_align.rpt)
 	$(call expect_failure,mutant_proof,FAILED: the mutant differs,$(TABLE_PROOF) --patch tests/cases/mutant_proof/dirty_clear_at_reset.patch --work $(CASES)/mutant_proof --report $(CASES)/mutant_proof.rpt)
