@@ -6,7 +6,8 @@ that takes part in it has taken the block's first word. Run ``lane-order-1``
 proved that each lane at S = 4 keeps the order that rules this out, but that
 no such win then reaches the level buffers rested on reading the cost unit,
 the level buffers and the top level. Run ``win-order-1`` replaces most of that
-reading with two proofs, ``make check-win-order``.
+reading with two proofs, ``make check-win-order``, and extends the lane proof
+to S = 8.
 
 Proofs
 ------
@@ -49,7 +50,8 @@ tables and stops, all free in every cycle, and proves that their sum pulses
 never part, at S = 4 and at S = 8 (0.1 s each), so the cost unit may take
 them as one pulse.
 
-The whole check took 93 s. Its bad inputs in ``make check-scripts-fail`` are
+The cost unit and the level buffers do not depend on S, and the model built
+at S = 8 is the same file, byte for byte. The whole check took 93 s. Its bad inputs in ``make check-scripts-fail`` are
 the level buffers with their record of first words never set
 (``win_order``, the patch of the early-win check, a counterexample at step
 5) and the vertical lane's sum pulse moving on in a stop (``sum_align``, at
@@ -57,6 +59,26 @@ step 46 of the clock-edge model). With the first of the three lane rules
 weakened to "only lanes that take part send a first word", the win-order
 proof fails at step 5, so the rules are not vacuous. That weakened copy was
 run by hand and is not in the repository.
+
+Lane order at both settings
+---------------------------
+
+The lane order proof of run ``lane-order-1`` now builds its models with the
+clock gates as load enables as well. Each lane then has 56 registers at S = 4
+and 89 at S = 8 (122 and more on the clock-edge model), and exact reachability
+ends in 0.8 s and 9 to 13 s, after 26 and 32 steps. Before, each lane took
+about 200 s at S = 4 and gave no answer at S = 8 in 110 minutes. Both models
+prove the S = 4 property, and its bad input of two-step blocks fails on the new
+model at both settings (step 15 at S = 4, 19 at S = 8). ``make
+check-lane-order`` runs the six proofs side by side in 18 s:
+
+.. code-block:: text
+
+   tb/proof/rc_lane_order.sv, top rc_lane_order LANE=0, S = 8, reach, 12.7 s
+   clock gates to enables: 4 registers moved from 3 gated clocks
+   Reachability analysis completed after 32 frames.
+   The miter is proved unreachable after 32 iterations.  Time =    15.62 sec
+   PROVED: the property holds
 
 Mutants 5 and 98
 ----------------
@@ -77,7 +99,7 @@ survivors.
      - shown by
    * - each lane sends a block's first word no later than its sums, and the
        next at least four cycles after them
-     - proof at S = 4 with the lane enabled in every block (``make
+     - proof at S = 4 and S = 8 with the lane enabled in every block (``make
        check-lane-order``)
    * - the three lanes' sum pulses coincide
      - proof at S = 4 and S = 8 (``make check-win-order``)
@@ -101,11 +123,13 @@ Not proved
 ----------
 
 The lane proof covers blocks in which the lane is enabled. A version with an
-enable for each block ran its exact reachability on the clock-edge model of
-each lane for about 27 minutes, to step 39 or 40 of the 55 that the plain
-version needs, and ended there without an answer. On the model with the clock
-gates as load enables, property-directed reachability was still at step 21
-after about ten minutes, with the clause count growing, and was stopped. The
-lane proof at S = 8 did not finish either (run ``lane-order-1``), and the
-early-win check's 24 bench runs stay the only evidence there. The links marked
+enable for each block, which keeps a record of up to eight blocks whose sums
+are still to come, gave no answer. Exact reachability on the clock-edge model
+of each lane ended without an answer after about 27 minutes, at step 39 or 40.
+On the model with the clock gates as load enables, the solver crashed
+(segmentation fault) at step 21 to 25 with each of its image options, and a
+second engine crashed at step 82 while its frontier was shrinking.
+Property-directed reachability was still at step 21 after about ten minutes,
+with the clause count growing, and was stopped. A record of four blocks fills
+at step 14, so four blocks can wait for their sums in one lane. These runs used a harness that is not in the repository. The links marked
 as reading above were not proved, and scan mode is outside every proof.
