@@ -59,7 +59,8 @@ check-scan-shift:
 check-xreset:
 	python3 scripts/run_xreset.py --work $(CHECKS)/xreset --simulate "$(SIMULATE)"
 
-# every bench run with a check bound into the level buffers, at both accepted settings of S
+# every bench run with a check bound into the level buffers, and a check of the rules that the win order proof
+# assumes of the lanes bound into the top, at both accepted settings of S
 check-early-win:
 	python3 scripts/run_early_win.py --work $(CHECKS)/early_win --simulate "$(SIMULATE)" --samples 4 --samples 8
 
@@ -172,6 +173,10 @@ check-scripts-fail: $(PLACED)
 	@rm -rf $(CASES)/early_win && mkdir -p $(CASES)/early_win
 	@cp -r rtl $(CASES)/early_win/
 	@patch -s -d $(CASES)/early_win -p1 --fuzz=0 < tests/cases/early_win/started_never_set.patch
+	@rm -rf $(CASES)/win_contract && mkdir -p $(CASES)/win_contract
+	@cp -r rtl $(CASES)/win_contract/
+	@patch -s -d $(CASES)/win_contract -p1 --fuzz=0 < tests/cases/lane_sum_align/vertical_sums_ignore_stop.patch
+	$(call expect_failure,win_contract,WIN CONTRACT,python3 scripts/run_early_win.py --rtl-root $(CASES)/win_contract --work $(CASES)/win_contract/work --simulate "$(SIMULATE)" --samples 4 --runs "+test=stalls +seed=3")
 	$(call expect_failure,early_win,early-win check failed,python3 scripts/run_early_win.py --rtl-root $(CASES)/early_win --work $(CASES)/early_win/work --simulate "$(SIMULATE)" --samples 4 --runs "+test=mixed +seed=10")
 	$(call expect_failure,lane_order,FAILED: the property fails,$(LANE_PROOF) --samples 8 --parameter LANE=0 --patch tests/cases/lane_order/two_step_blocks.patch --work $(CASES)/lane_order --report $(CASES)/lane_order.rpt)
 	$(call expect_failure,win_order,FAILED: the property fails,$(WIN_PROOF) --replace --patch tests/cases/early_win/started_never_set.patch --work $(CASES)/win_order --report $(CASES)/win_order.rpt)

@@ -10,7 +10,7 @@ import sys
 import time
 
 BENCH_FILES = ["models/fakeram7_128x64.sv", "tb/cells/ICGx2_ASAP7_75t_R.sv", "tb/rc_model_pkg.sv", "tb/rc_tb_pkg.sv",
-               "tb/colusa_rc_tb.sv", "tb/rc_early_win_check.sv"]
+               "tb/colusa_rc_tb.sv", "tb/rc_early_win_check.sv", "tb/rc_win_contract_check.sv"]
 BENCH_TOP = "colusa_rc_tb"
 SETTING = re.compile(r"localparam int SAMPLES_PER_CYCLE = \d+;")
 
@@ -89,20 +89,27 @@ def main():
                 handle.write(result.stdout + result.stderr)
             lines = result.stdout.splitlines()
             counts = [line for line in lines if line.startswith("early wins: ")]
-            early = [line[line.index("EARLY WIN"):] for line in (result.stdout + result.stderr).splitlines() if "EARLY WIN" in line]
+            pulses = [line for line in lines if line.startswith("win contract: ")]
+            output = (result.stdout + result.stderr).splitlines()
+            early = [line[line.index("EARLY WIN"):] for line in output if "EARLY WIN" in line]
+            broken = [line[line.index("WIN CONTRACT"):] for line in output if "WIN CONTRACT" in line]
             if early:
                 print(f"early-win check failed: S = {samples}, {run}: {early[0].strip()} ({len(early)} in all, see {log})")
                 failed = 1
-            elif "BENCH PASS" not in lines or result.returncode != 0 or not counts:
-                tail = (result.stdout + result.stderr).strip().splitlines()[-2:]
+            elif broken:
+                print(f"early-win check failed: S = {samples}, {run}: {broken[0].strip()} ({len(broken)} in all, see {log})")
+                failed = 1
+            elif "BENCH PASS" not in lines or result.returncode != 0 or not counts or not pulses:
+                tail = output[-2:]
                 print(f"early-win check could not run: S = {samples}, {run}: exit {result.returncode} without BENCH PASS"
-                      f" and a count: {' | '.join(tail)}")
+                      f" and both counts: {' | '.join(tail)}")
                 failed = 1
             else:
-                print(f"S = {samples}, {run}: BENCH PASS, {counts[-1]}, {seconds:.1f} s")
+                print(f"S = {samples}, {run}: BENCH PASS, {counts[-1]}, {pulses[-1]}, {seconds:.1f} s")
     if failed:
         return 1
-    print(f"early-win check passed: no winner lacked its first word at S = {', '.join(map(str, args.samples))}")
+    print(f"early-win check passed: no winner lacked its first word, and the lanes kept the win order proof's rules,"
+          f" at S = {', '.join(map(str, args.samples))}")
     return 0
 
 
