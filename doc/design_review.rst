@@ -393,29 +393,30 @@ Mutant numbers are those of sign-off's draw.
      - Mutant 5 (the level buffers' free test for a horizontal winner that has
        not taken its first word) survived.
      - minor
-     - Closed. Each lane is proved, at S = 4 and S = 8, to send a block's
-       first word no later than its sums, and the next block's first word at
-       least four cycles after them, for every block shape of the specification
-       (runs ``lane-order-1`` and ``win-order-1``). The lanes' sum pulses are proved to coincide, and the
-       cost unit and the level buffers, fed lanes that keep that order, are
-       proved never to win a lane before its first word is marked taken, the
-       only case in which the mutant acts (run ``win-order-1``). The early-win
-       assertion holds in every bench run at S = 4 and S = 8. Open: the top
-       level's wiring, the blocks' lane enables and the quantizer's block
-       shapes rest on reading, the lane proof does not cover a lane disabled
-       in a block, and sign-off's check still counts the mutant as a
+     - Closed. Each lane is proved, at S = 4 and S = 8, to send a block's first
+       word no later than its sums, and the next block's first word at least
+       four cycles after them, for every block shape of the specification (runs
+       ``lane-order-1`` and ``win-order-1``). The lanes' sum pulses are proved
+       to coincide, and the cost unit and the level buffers, fed lanes that
+       keep that order, are proved never to win a lane before its first word is
+       marked taken, the only case in which the mutant acts (run
+       ``win-order-1``). The early-win assertion, and the rules that the proof
+       assumes of the lanes, hold in every bench run at S = 4 and S = 8. Open:
+       the top level's wiring, the blocks' lane enables and the quantizer's
+       block shapes rest on reading, the lane proof does not cover a lane
+       disabled in a block, and sign-off's check still counts the mutant as a
        survivor.
      - ``make check-lane-order``; ``make check-win-order``; ``make
        check-early-win`` (24 runs); bad inputs ``lane_order``, ``win_order``,
-       ``sum_align`` and ``early_win``; survivor in runs ``mut-1-1`` and
-       ``mut-1-2``
+       ``sum_align``, ``early_win`` and ``win_contract``; survivor in runs
+       ``mut-1-1`` and ``mut-1-2``
    * - T5
      - Mutant 98 of the control draw (the cost unit's record of the enabled
        lanes for the level buffers) survived.
      - minor
-     - Closed, as T4. The record is read only at a win for a lane
-       that took part and has not marked the block's first word as taken,
-       which the same proofs show is never reached.
+     - Closed, as T4. The record is read only at a win for a lane that took
+       part and has not marked the block's first word as taken, which the same
+       proofs show is never reached.
      - as T4
    * - T6
      - A table build delayed by 8 cycles passed the ``workload``, ``random``,

@@ -80,6 +80,36 @@ check-lane-order`` runs the six proofs side by side in 18 s:
    The miter is proved unreachable after 32 iterations.  Time =    15.62 sec
    PROVED: the property holds
 
+The rules in the bench runs
+---------------------------
+
+``tb/rc_win_contract_check.sv`` states the proof's rules on the lanes and the
+headers as a check bound into the top, and ``make check-early-win`` runs it in
+every bench run at both settings. It counts each sum pulse, and each whose
+block leaves a lane out. No rule was broken in the 24 runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - sum pulses checked
+     - with a lane out
+   * - S = 4
+     - 1,067
+     - 87
+   * - S = 8
+     - 1,060
+     - 87
+
+The blocks with a lane out come from ``random``, ``lambda``, ``registers`` and
+``resets``. The check's bad input, ``win_contract`` in ``make
+check-scripts-fail``, is the vertical lane's sum pulse moving on in a stop, on
+``stalls`` with seed 3:
+
+.. code-block:: text
+
+   early-win check failed: S = 4, +test=stalls +seed=3: WIN CONTRACT: the lanes' sum pulses part (011) (523 in all, ...)
+
 Mutants 5 and 98
 ----------------
 
@@ -112,17 +142,21 @@ survivors.
    * - a lane takes part in exactly the blocks that the cost unit counts it
        in, since both take the enables that the residual buffer sets once per
        block, with the forced and default lanes applied
-     - reading the residual buffer, the transpose stage and the cost unit
+     - reading the residual buffer, the transpose stage and the cost unit,
+       and the rules checked in every bench run
    * - the transpose stage and the quantizer send only the block shapes of
        the specification and hold their outputs in a stop
      - reading
    * - at most eight blocks are in flight between a header and its sums
-     - reading the cost unit's queue and its stated bound
+     - reading the cost unit's queue and its stated bound, and checked in every
+       bench run
 
 Not proved
 ----------
 
-The lane proof covers blocks in which the lane is enabled. A version with an
+The lane proof covers blocks in which the lane is enabled. For blocks that
+leave a lane out, only the 174 such sum pulses of the bench runs support the
+rules. A version with an
 enable for each block, which keeps a record of up to eight blocks whose sums
 are still to come, gave no answer. Exact reachability on the clock-edge model
 of each lane ended without an answer after about 27 minutes, at step 39 or 40.
