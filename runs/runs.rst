@@ -231,9 +231,10 @@ block's own faults, runs ``faults-1`` and ``faults-2``), :doc:`release_1_1`
 bound behind other blocks, run ``table-bound-2``), :doc:`mutants_1_2` (the
 proofs for the surviving mutants, runs ``mutant-proof-1`` and
 ``lane-order-1``), :doc:`table_bound_3` (the table bound of a block that
-ends a run, run ``table-bound-3``) and :doc:`win_order_1` (the proofs that the
+ends a run, run ``table-bound-3``), :doc:`win_order_1` (the proofs that the
 cost unit and the level buffers never win a lane before its first word, run
-``win-order-1``).
+``win-order-1``) and :doc:`signoff_tb3` (the whole sign-off with that
+testbench, run ``so-tb3``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
