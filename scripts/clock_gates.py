@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-# Run by Yosys (yosys -y). Reads the script named by PROOF_READ, moves every register that sits behind a
-# model of the integrated clock gate onto the gate's clock with the gate's input as its load enable, and
-# then runs the script named by PROOF_WRITE. The gate model latches its input while the clock is low and
-# ANDs the latch with the clock, so at each rising edge the register loads exactly when that input was high.
+# Run by Yosys (yosys -y) between the scripts named by PROOF_READ and PROOF_WRITE. The clock gate model
+# latches its input while the clock is low and ANDs it with the clock, so a register behind it loads at a
+# rising edge exactly when that input was high. Each such register moves onto the clock with the input as
+# its load enable.
 import os
 import sys
 
