@@ -9,3 +9,4 @@ TEAM_TOOLS = gatesyn laypnr eqcheck poppy
 .PHONY: check-tools
 check-tools:
 	@for tool in $(TEAM_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+SYNTHESIS_PART = gatesyn tools/synth_part.tcl
