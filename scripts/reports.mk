@@ -38,3 +38,47 @@ report-scan-enable:
 	    || { tail -n 5 $(LOGS)/report_scan_enable_$$corner.log; exit 1; }; \
 	  cat $(REPORTS)/scan_enable_$$corner.rpt; \
 	done
+
+# the same RTL at eight samples a cycle, synthesized for the size table only; rtl/ itself is never touched
+SAMPLES8 ?= $(BUILD)/samples8
+.PHONY: synth-samples8
+synth-samples8:
+	@rm -rf $(SAMPLES8)/rtl && mkdir -p $(SAMPLES8)/rtl && cp $(RTL_FILES) $(SAMPLES8)/rtl/
+	sed -i 's/localparam int SAMPLES_PER_CYCLE = 4;/localparam int SAMPLES_PER_CYCLE = 8;/' $(SAMPLES8)/rtl/rc_pkg.sv
+	grep -q 'localparam int SAMPLES_PER_CYCLE = 8;' $(SAMPLES8)/rtl/rc_pkg.sv
+	$(MAKE) synth BUILD=$(SAMPLES8) RTL_FILES="$(addprefix $(SAMPLES8)/,$(RTL_FILES))"
+
+# cells, area and flops by unit and lane part, in the synthesized and the final netlists, and the final
+# netlist's power by unit from the last whole sign-off's power table (its workload, TT)
+UNIT_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/*_SS_*.lib* $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+UNIT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef
+POWER_TABLE ?= build/signoff/$(TOP)/power/instances.tsv
+.PHONY: report-units
+report-units:
+	@mkdir -p $(REPORTS)
+	python3 scripts/measure_units.py $(NETLIST) --liberty '$(UNIT_LIBERTY)' --report $(REPORTS)/units_synth.rpt
+	python3 scripts/measure_units.py $(FINAL)/$(TOP).v --liberty '$(UNIT_LIBERTY)' --lef '$(UNIT_LEF)' \
+	  --power $(POWER_TABLE) --report $(REPORTS)/units_final.rpt
+
+# the size table's estimate of one half-select shared by the three lanes' sums: each lane's sums synthesized
+# alone as they are and with the selected half as an input, against one shared select of every half entry
+# that a lane reads
+ESTIMATES ?= $(BUILD)/estimates
+PART_BASE := rtl/rc_pkg.sv rtl/rc_lane_pkg.sv rtl/rc_clock_gate.sv
+.PHONY: estimate-half-select
+estimate-half-select:
+	@mkdir -p $(ESTIMATES)
+	sed -e 's/input  rc_pkg::table_t \[1:0\]  *tables,/input  rc_pkg::table_t table_half_in,/' \
+	  -e 's/assign table_half = tables\[column_half\];/assign table_half = table_half_in;/' \
+	  rtl/rc_lane_sums.sv > $(ESTIMATES)/rc_lane_sums_selected.sv
+	test $$(grep -c 'table_half_in' $(ESTIMATES)/rc_lane_sums_selected.sv) -eq 2
+	@for lane in 0 1; do \
+	  for file in rtl/rc_lane_sums.sv $(ESTIMATES)/rc_lane_sums_selected.sv; do \
+	    PART_TOP=rc_lane_sums PART_PARAMETERS=LANE=$$lane PART_FILES="$(PART_BASE) $$file" PART_SDC=tests/estimates/part.sdc \
+	      $(SYNTHESIS_PART) > $(ESTIMATES)/part.log 2>&1 || { tail -n 20 $(ESTIMATES)/part.log; exit 1; }; \
+	    printf '%s ' $$file; grep '^part ' $(ESTIMATES)/part.log || exit 1; \
+	  done; \
+	done
+	@PART_TOP=rc_half_select PART_PARAMETERS= PART_FILES="$(PART_BASE) tests/estimates/rc_half_select.sv" \
+	  PART_SDC=tests/estimates/part.sdc $(SYNTHESIS_PART) > $(ESTIMATES)/part.log 2>&1 || { tail -n 20 $(ESTIMATES)/part.log; exit 1; }
+	@printf 'shared select '; grep '^part ' $(ESTIMATES)/part.log || exit 1
