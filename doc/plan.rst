@@ -558,6 +558,120 @@ register and 3.8 ns from its last register to ``scan_out``. Chains 0 to 6 count
 from ``clk`` and chain 7 from ``pclk``. In ``shift`` a crossing between the
 clocks is bounded by one ``clk`` period, 10 ns, as in function.
 
+Size
+----
+
+The block is sized by synthesis at the SS corner. At S = 4 the lanes are most
+of it, and their decision units most of each lane. The figures are those of
+release 1.1's RTL, which release 1.2 keeps (run ``recovery-1``).
+
+.. list-table:: Cells and area after synthesis, by unit
+   :header-rows: 1
+
+   * - unit
+     - cells, S = 4
+     - area (um2), S = 4
+     - cells, S = 8
+     - area (um2), S = 8
+   * - ``u_res_buf`` (4 macros)
+     - 1,838
+     - 1,645.4
+     - 2,159
+     - 1,680.0
+   * - ``u_transpose``
+     - 3,796
+     - 576.7
+     - 7,060
+     - 1,109.0
+   * - ``u_quant``
+     - 7,421
+     - 1,010.8
+     - 14,589
+     - 1,969.2
+   * - ``u_lane_ts``
+     - 27,980
+     - 3,890.1
+     - 49,276
+     - 6,950.7
+   * - ``u_lane_hor``
+     - 24,286
+     - 3,411.5
+     - 43,157
+     - 6,049.7
+   * - ``u_lane_ver``
+     - 24,379
+     - 3,417.2
+     - 43,273
+     - 6,047.3
+   * - ``u_table``
+     - 10,546
+     - 1,601.0
+     - 10,331
+     - 1,604.3
+   * - ``u_lvl_buf`` (8 macros)
+     - 3,270
+     - 3,153.0
+     - 3,091
+     - 3,146.3
+   * - ``u_cost``
+     - 1,803
+     - 292.9
+     - 1,798
+     - 291.6
+   * - ``u_regs``
+     - 938
+     - 132.6
+     - 926
+     - 131.4
+   * - top
+     - 440
+     - 53.2
+     - 390
+     - 49.7
+   * - total
+     - 106,697
+     - 19,184.5
+     - 176,050
+     - 29,029.1
+
+Each cell that synthesis leaves at the top is counted with the unit that
+drives it. S = 8 is a record for a later derivative, not a target of this
+release.
+
+Parts that compute the same values are the only recovery that changes no
+function. Each sample carries its table half, and every stage that reads the
+table selects by that bit, because up to S + 5 columns of two blocks with
+different tables are in a lane at once. A select made once a block would
+misprice those columns.
+
+.. list-table:: Exact duplicates in the lanes at S = 4, estimated
+   :header-rows: 1
+
+   * - candidate
+     - cells
+     - area (um2)
+   * - one table copy for both BDPCM lanes
+     - 3,400
+     - 501.5
+   * - one half-select for the three lanes' sums
+     - 1,229
+     - 145.0
+   * - position fields once a lane
+     - 93
+     - 27.1
+   * - clock gates of a disabled lane or the idle table half (present already)
+     - 0
+     - 0
+   * - total
+     - 4,722
+     - 673.6
+
+The total is 6.3% of the lanes' 10,718.8 um2, under the tenth below which a
+rework does not pay for a new layout, so the lanes stay as they are. None of
+the candidates touches the recurrence. Each would add wire to paths that are
+among the block's ten worst at SS, since the shared parts would serve lanes in
+two or three quarters.
+
 Floorplan
 ---------
 

@@ -214,6 +214,16 @@ picoseconds.
      - 356 router markers; sign-off DRC clean
      - 106,685 synthesized, 151,750 placed
      - 20,323 (cells)
+   * - ``recovery-1``
+     - ``ab7d078``, S = 8 copy of the RTL
+     - synthesis, S = 8, for the size table (release 1.1's RTL)
+     - -169.0 (estimate)
+     - -45.6
+     - not run
+     - not run
+     - not run
+     - 176,050
+     - 29,029
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
@@ -233,8 +243,9 @@ proofs for the surviving mutants, runs ``mutant-proof-1`` and
 ``lane-order-1``), :doc:`table_bound_3` (the table bound of a block that
 ends a run, run ``table-bound-3``), :doc:`win_order_1` (the proofs that the
 cost unit and the level buffers never win a lane before its first word, run
-``win-order-1``) and :doc:`signoff_tb3` (the whole sign-off with that
-testbench, run ``so-tb3``).
+``win-order-1``), :doc:`signoff_tb3` (the whole sign-off with that
+testbench, run ``so-tb3``) and :doc:`recovery_1` (release 1.1 measured by unit,
+lane part and power, and the recovery estimates, run ``recovery-1``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
