@@ -203,5 +203,5 @@ ci: function-signoff check-early-win check-mutant-proof check-lane-order check-w
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
-	$(MAKE) -k checks report-setup report-clock-wire report-scan-enable THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k checks report-setup report-clock-wire report-scan-enable report-router-markers THREADS=$(THREADS) || status=1; \
 	exit $$status

@@ -244,8 +244,10 @@ proofs for the surviving mutants, runs ``mutant-proof-1`` and
 ends a run, run ``table-bound-3``), :doc:`win_order_1` (the proofs that the
 cost unit and the level buffers never win a lane before its first word, run
 ``win-order-1``), :doc:`signoff_tb3` (the whole sign-off with that
-testbench, run ``so-tb3``) and :doc:`recovery_1` (release 1.1 measured by unit,
-lane part and power, and the recovery estimates, run ``recovery-1``).
+testbench, run ``so-tb3``), :doc:`recovery_1` (release 1.1 measured by unit,
+lane part and power, and the recovery estimates, run ``recovery-1``) and
+:doc:`notch_markers_1` (the router's markers at the notch's pins, run
+``notch-probe-1``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml

@@ -139,6 +139,7 @@ check-scripts-fail: $(PLACED)
 	$(call expect_failure,floorplan_start,FAIL starting utilization of the L,(FLOORPLAN_DEF=$(CASES)/old_outline.def PLACED_DB=$(PLACED) CHECK_REPORT=$(CASES)/floorplan_start.rpt $(LAYOUT) scripts/check_floorplan.tcl; status=$$?; cat $(CASES)/floorplan_start.rpt; exit $$status))
 	$(call expect_failure,slvt_share,SLVT share check failed,python3 scripts/check_slvt_share.py tests/cases/slvt_share/slvt_heavy.v --report $(CASES)/slvt_share.rpt)
 	$(call expect_failure,slvt_netlist,could not run,python3 scripts/check_slvt_share.py tests/cases/slvt_share/missing_comma.v --report $(CASES)/slvt_netlist.rpt)
+	$(call expect_failure,router_markers,not parsed,python3 scripts/router_markers.py tests/cases/router_markers/bbox_missing.rpt $(FLOORPLAN:.odb=.def) --output $(CASES)/router_markers.rpt)
 	$(call expect_failure,scan_shift,scan shift check failed: chain 3,python3 scripts/check_scan_shift.py tests/cases/scan_shift/scan_case_gate_off.v --top scan_case --work $(CASES)/scan_shift --report $(CASES)/scan_shift.rpt --simulate "$(SIMULATE)" --cells $(CELL_MODELS) --macro-model models/fakeram7_128x64.sv)
 	@cp -r rtl $(CASES)/xreset/
 	@patch -s -d $(CASES)/xreset -p1 --fuzz=0 < tests/cases/xreset/lvl_valid_without_reset.patch

@@ -4,11 +4,11 @@ REPORT_SPEF ?= $(FINAL)/$(TOP).spef
 REPORT_DEF ?= $(FINAL)/$(TOP).def
 PIN_TABLE ?= doc/pins.rst
 
-.PHONY: reports report-setup report-clock-wire report-scan-enable pin-table
+.PHONY: reports report-setup report-clock-wire report-scan-enable report-router-markers pin-table
 
 # one layout session at a time
 .NOTPARALLEL: reports
-reports: report-setup report-clock-wire report-scan-enable pin-table
+reports: report-setup report-clock-wire report-scan-enable report-router-markers pin-table
 
 # setup in function at the slow corner, with the grade's derates and with on-chip variation alone
 report-setup:
@@ -24,6 +24,11 @@ report-clock-wire: $(CHECKS)/clocks/wires.tsv
 	python3 scripts/check_clocks.py --database "$(CLOCK_DB)" --report $(REPORTS)/clock_wire.rpt wire --full $< \
 	  || { cat $(REPORTS)/clock_wire.rpt; exit 1; }
 	@cat $(REPORTS)/clock_wire.rpt
+
+# the router's markers after fill, by type, layer and the port pin that they touch
+report-router-markers:
+	@mkdir -p $(REPORTS)
+	python3 scripts/router_markers.py $(FINAL)/drc.rpt $(REPORT_DEF) --output $(REPORTS)/router_markers.rpt
 
 # the block's pins for the integration notes
 pin-table:
