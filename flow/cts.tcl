@@ -55,6 +55,31 @@ puts "cells left without loads and removed: [sweep [lsort -unique $left]]"
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
+
+# the builder's slew aim binds its leaves alone, and its trunks under the TS lanes' and the table's gates
+# routed up to 9 ps slower than these estimates, so trunk drivers are sized up until their loads are 12 ps
+# under the ECO's aim, or to the sharpest size. Nets are not split here, since a split adds a level and skew
+set clock_load_aim 42
+proc slow_trunk_loads {aim} {
+  dict filter [slow_clock_loads $aim] script {name pins} {
+    expr {[clock_net_kind [[ord::get_db_block] findNet $name]] eq "trunk"}
+  }
+}
+unset_case_analysis [get_ports scan_mode]
+set report [open $out/clock_loads.rpt w]
+set loads [slow_trunk_loads $clock_load_aim]
+puts $report "trunk loads over $clock_load_aim ps after the tree: [llength [concat {*}[dict values $loads]]] on [dict size $loads] nets"
+upsize_clock_drivers $loads $clock_load_aim 1
+estimate_parasitics -placement
+set loads [slow_trunk_loads $clock_load_aim]
+puts $report "after sizing their drivers: [llength [concat {*}[dict values $loads]]] on [dict size $loads] nets"
+dict for {name pins} $loads {
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  puts $report [format "  %-60s %-22s %.1f ps" $name [[$driver getMaster] getName] [worst_load_slew $pins]]
+}
+close $report
+set_case_analysis 0 [get_ports scan_mode]
+
 repair_electrical
 report_stage $out/figures_tree.rpt
 

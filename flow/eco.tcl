@@ -131,90 +131,8 @@ proc box_shape {box} {
   list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# clock nets are left alone by the electrical repair, so a clock net whose loads see too slow an edge is
-# split: a buffer of the driver's size, halfway between the driver and those loads, takes them over
+# the ECO mends clock loads over 90% of the limit
 set eco_clock_slew [expr {0.9 * $clock_slew_limit}]
-proc sta_pin {iterm} {
-  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc slow_clock_loads {limit} {
-  set loads {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set pin [sta_pin $iterm]
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > $limit} {
-        dict lappend loads [$net getName] $iterm
-      }
-    }
-  }
-  return $loads
-}
-
-# a stronger driver makes every load of the net earlier, where a split makes the split loads later, so each
-# net's driver is first sized up through the clock buffers; a net that no size mends keeps its driver and is split
-# routed after the resize, the loads came 1 to 5 ps slower than this estimate, so the size aims 5 ps lower
-proc upsize_clock_drivers {loads} {
-  global block clock_cells eco_clock_slew
-  set aim [expr {$eco_clock_slew - 5}]
-  dict for {name pins} $loads {
-    set driver [[[$block findNet $name] getFirstOutput] getInst]
-    set original [[$driver getMaster] getName]
-    set index [lsearch -exact $clock_cells $original]
-    if {$index < 0} {
-      continue
-    }
-    set mended 0
-    foreach cell [lrange $clock_cells [expr {$index + 1}] end] {
-      replace_cell [get_cells [$driver getName]] $cell
-      set worst 0.0
-      foreach iterm $pins {
-        set pin [sta_pin $iterm]
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      }
-      if {$worst <= $aim} {
-        puts "eco: $name driver sized from $original to $cell, loads at [format %.1f $worst] ps"
-        set mended 1
-        break
-      }
-    }
-    if {!$mended} {
-      replace_cell [get_cells [$driver getName]] $original
-    }
-  }
-}
-
-proc split_clock_nets {loads} {
-  global block clock_cells
-  set unit [$block getDbUnitsPerMicron]
-  dict for {name pins} $loads {
-    set net [$block findNet $name]
-    set driver [[$net getFirstOutput] getInst]
-    set cell [[$driver getMaster] getName]
-    if {$cell ni $clock_cells} {
-      set cell [lindex $clock_cells end-2]
-    }
-    set xs [lmap iterm $pins {[[$iterm getInst] getBBox] xCenter}]
-    set ys [lmap iterm $pins {[[$iterm getInst] getBBox] yCenter}]
-    set x [expr {([[$driver getBBox] xCenter] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $unit}]
-    set y [expr {([[$driver getBBox] yCenter] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $unit}]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {sta_pin $iterm}] -location [list $x $y] \
-      -buffer_name eco_clock_buffer -net_name eco_clock_net]
-    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
-        [$iterm getNet] setSigType CLOCK
-      }
-    }
-    puts "eco: $name split, [llength $pins] loads over [format %.1f $::eco_clock_slew] ps behind a $cell"
-  }
-}
 
 # before
 set spef $out/$top.spef
@@ -246,12 +164,13 @@ if {$missed eq ""} {
   unset_case_analysis [get_ports scan_mode]
   set clock_loads {}
   if {"clock loads" in $missed} {
-    upsize_clock_drivers [slow_clock_loads $eco_clock_slew]
+    # routed after the resize, the loads came 1 to 5 ps slower than this estimate, so the size aims 5 ps lower
+    upsize_clock_drivers [slow_clock_loads $eco_clock_slew] [expr {$eco_clock_slew - 5}]
     set clock_loads [slow_clock_loads $eco_clock_slew]
   }
   set_case_analysis 0 [get_ports scan_mode]
   if {[dict size $clock_loads]} {
-    split_clock_nets $clock_loads
+    split_clock_nets $clock_loads $eco_clock_slew eco_clock
     estimate_parasitics -global_routing
   }
   if {[dict get $before_figures slew] + [dict get $before_figures capacitance] + [dict get $before_figures fanout] > 0} {

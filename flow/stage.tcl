@@ -141,3 +141,112 @@ proc clock_net_kind {net} {
   }
   return trunk
 }
+
+# clock nets are left alone by the electrical repair, so a clock net whose loads see too slow an edge is
+# mended here: its driver is sized up, or a buffer of the driver's size, halfway between the driver and those
+# loads, takes them over
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc slow_clock_loads {limit} {
+  set loads {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} {
+        dict lappend loads [$net getName] $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# larger sizes of a clock buffer, or of a clock gate within ICGx2 to ICGx5 at its own threshold
+proc larger_clock_cells {master} {
+  global clock_cells
+  set index [lsearch -exact $clock_cells $master]
+  if {$index >= 0} {
+    return [lrange $clock_cells [expr {$index + 1}] end]
+  }
+  if {[regexp {^ICGx([2-5])(_ASAP7_75t_\w+)$} $master -> size suffix]} {
+    return [lmap larger [lrange {2 3 4 5} [expr {$size - 1}] end] {string cat ICGx $larger $suffix}]
+  }
+  return {}
+}
+
+proc worst_load_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [sta_pin $iterm]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# a stronger driver makes every load of the net earlier, where a split makes the split loads later, so each
+# net's driver is first sized up; a net that no size mends keeps its driver and is split, or with keep_sharpest
+# keeps the size that gave its loads the sharpest edge
+proc upsize_clock_drivers {loads aim {keep_sharpest 0}} {
+  set block [ord::get_db_block]
+  dict for {name pins} $loads {
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set original [[$driver getMaster] getName]
+    set sharpest $original
+    set sharpest_slew [worst_load_slew $pins]
+    set mended 0
+    foreach cell [larger_clock_cells $original] {
+      replace_cell [get_cells [$driver getName]] $cell
+      set worst [worst_load_slew $pins]
+      if {$worst < $sharpest_slew} {
+        set sharpest $cell
+        set sharpest_slew $worst
+      }
+      if {$worst <= $aim} {
+        puts "clock loads: $name driver sized from $original to $cell, loads at [format %.1f $worst] ps"
+        set mended 1
+        break
+      }
+    }
+    if {!$mended} {
+      set kept [expr {$keep_sharpest ? $sharpest : $original}]
+      replace_cell [get_cells [$driver getName]] $kept
+      if {$kept ne $original} {
+        puts "clock loads: $name driver sized from $original to $kept, loads still at [format %.1f $sharpest_slew] ps"
+      }
+    }
+  }
+}
+
+proc split_clock_nets {loads limit prefix} {
+  global clock_cells
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  dict for {name pins} $loads {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set cell [[$driver getMaster] getName]
+    if {$cell ni $clock_cells} {
+      set cell [lindex $clock_cells end-2]
+    }
+    set xs [lmap iterm $pins {[[$iterm getInst] getBBox] xCenter}]
+    set ys [lmap iterm $pins {[[$iterm getInst] getBBox] yCenter}]
+    set x [expr {([[$driver getBBox] xCenter] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $unit}]
+    set y [expr {([[$driver getBBox] yCenter] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $unit}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {sta_pin $iterm}] -location [list $x $y] \
+      -buffer_name ${prefix}_buffer -net_name ${prefix}_net]
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts "clock loads: $name split, [llength $pins] loads over [format %.1f $limit] ps behind a $cell"
+  }
+}
