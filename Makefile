@@ -24,6 +24,7 @@ CLOCKED := $(BUILD)/cts/$(TOP).odb
 GLOBAL_ROUTED := $(BUILD)/grt/$(TOP).odb
 ROUTED := $(BUILD)/route/$(TOP).odb
 ECO := $(BUILD)/eco/$(TOP).odb
+LEAKAGE := $(BUILD)/leakage/$(TOP).odb
 FINAL := $(BUILD)/final
 LOGS := $(BUILD)/logs
 
@@ -33,7 +34,7 @@ FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/p
 STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/repair.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
 
 .PHONY: synth floorplan place check-floorplan regions netlist-def picture equivalence early ci-flow clean \
-  scan check-scan cts global-route route eco finish gds views layout equivalence-final picture-final
+  scan check-scan cts global-route route eco leakage finish gds views layout equivalence-final picture-final
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -43,6 +44,7 @@ cts: $(CLOCKED)
 global-route: $(GLOBAL_ROUTED)
 route: $(ROUTED)
 eco: $(ECO)
+leakage: $(LEAKAGE)
 finish: $(FINAL)/$(TOP).def
 gds: $(FINAL)/$(TOP).gds
 views: handoff
@@ -74,10 +76,13 @@ $(STAMPS)/route: $(GLOBAL_ROUTED) FORCE
 	@sh scripts/stamp.sh $@ $(GLOBAL_ROUTED) flow/route.tcl $(STAGE_SCRIPTS)
 
 $(STAMPS)/eco: $(ROUTED) FORCE
-	@sh scripts/stamp.sh $@ $(ROUTED) flow/eco.tcl $(STAGE_SCRIPTS)
+	@sh scripts/stamp.sh $@ $(ROUTED) flow/eco.tcl flow/masters.tcl $(STAGE_SCRIPTS)
 
-$(STAMPS)/finish: $(ECO) FORCE
-	@sh scripts/stamp.sh $@ $(ECO) flow/finish.tcl $(STAGE_SCRIPTS)
+$(STAMPS)/leakage: $(ECO) FORCE
+	@sh scripts/stamp.sh $@ $(ECO) flow/leakage.tcl flow/power.tcl flow/masters.tcl $(STAGE_SCRIPTS)
+
+$(STAMPS)/finish: $(LEAKAGE) FORCE
+	@sh scripts/stamp.sh $@ $(LEAKAGE) flow/finish.tcl $(STAGE_SCRIPTS)
 
 $(STAMPS)/gds: $(FINAL)/$(TOP).def FORCE
 	@sh scripts/stamp.sh $@ $(FINAL)/$(TOP).def flow/stream.py
@@ -127,8 +132,21 @@ $(ECO): $(STAMPS)/eco
 	  || { tail -n 30 $(LOGS)/eco.log; exit 1; }
 	@cat $(@D)/eco.rpt
 
+# cells with setup slack to a higher threshold, wires kept; power at TT of the input and the result
+$(LEAKAGE): $(STAMPS)/leakage
+	STAGE_DIR=$(@D) INPUT_DB=$(ECO) $(LAYOUT) flow/leakage.tcl > $(LOGS)/leakage.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/leakage.log; exit 1; }
+	POWER_DB=$(ECO) POWER_SPEF=$(@D)/$(TOP).spef POWER_FIGURES=$(@D)/power_before.figures \
+	  $(LAYOUT) flow/power.tcl > $(LOGS)/power_before.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/power_before.log; rm -f $@; exit 1; }
+	POWER_DB=$@ POWER_SPEF=$(@D)/$(TOP).spef POWER_FIGURES=$(@D)/power_after.figures \
+	  POWER_BEFORE=$(@D)/power_before.figures POWER_BEFORE_DB=$(ECO) POWER_REPORT=$(@D)/power.rpt \
+	  $(LAYOUT) flow/power.tcl > $(LOGS)/power_after.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/power_after.log; rm -f $@; exit 1; }
+	@cat $(@D)/leakage.rpt $(@D)/power.rpt
+
 $(FINAL)/$(TOP).def: $(STAMPS)/finish
-	STAGE_DIR=$(FINAL) INPUT_DB=$(ECO) $(LAYOUT) flow/finish.tcl > $(LOGS)/finish.log 2>&1 \
+	STAGE_DIR=$(FINAL) INPUT_DB=$(LEAKAGE) $(LAYOUT) flow/finish.tcl > $(LOGS)/finish.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/finish.log; exit 1; }
 	@cat $(FINAL)/figures.rpt
 

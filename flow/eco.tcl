@@ -1,4 +1,5 @@
 source flow/stage.tcl
+source flow/masters.tcl
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers
 source grade/long_life_routing.tcl
@@ -98,37 +99,6 @@ proc cell_states {block} {
     dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
   }
   return $states
-}
-
-# size, pin shapes and obstructions of a master: a cell swapped to another threshold keeps them, so its
-# wires stay
-proc footprint {name} {
-  global footprints
-  if {[info exists footprints] && [dict exists $footprints $name]} {
-    return [dict get $footprints $name]
-  }
-  set master [[ord::get_db] findMaster $name]
-  set boxes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [$mterm getName] {*}[box_shape $box]]
-      }
-    }
-  }
-  # the implant layers differ between thresholds and hold no wires
-  foreach box [$master getObstructions] {
-    if {[$box isVia] || [[$box getTechLayer] getType] in {ROUTING CUT}} {
-      lappend boxes [list obstruction {*}[box_shape $box]]
-    }
-  }
-  dict set footprints $name [list [$master getWidth] [$master getHeight] [lsort $boxes]]
-  return [dict get $footprints $name]
-}
-
-proc box_shape {box} {
-  set layer [expr {[$box isVia] ? [[$box getTechVia] getName] : [[$box getTechLayer] getName]}]
-  list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # the ECO mends clock loads over 90% of the limit

@@ -224,6 +224,17 @@ picoseconds.
      - not run
      - 176,050
      - 29,029
+   * - ``leakage-1``
+     - ``ab7d078`` with the leakage stage, on a copy of release 1.1's build
+     - ``make leakage``, ``make finish``; sign-off's slack, electrical and
+       power checks (``so-leak-1``)
+     - +19.7 (SS), +232.7 (FF); sign-off +23.7
+     - 0.0
+     - +28.9 (SS), +12.2 (FF); sign-off +11.9
+     - not run (no wire changed)
+     - 356 router markers; sign-off DRC not run
+     - 151,750 placed, 26,369 of them moved to a higher threshold
+     - 20,323 (cells)
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
@@ -245,9 +256,10 @@ ends a run, run ``table-bound-3``), :doc:`win_order_1` (the proofs that the
 cost unit and the level buffers never win a lane before its first word, run
 ``win-order-1``), :doc:`signoff_tb3` (the whole sign-off with that
 testbench, run ``so-tb3``), :doc:`recovery_1` (release 1.1 measured by unit,
-lane part and power, and the recovery estimates, run ``recovery-1``) and
+lane part and power, and the recovery estimates, run ``recovery-1``),
 :doc:`notch_markers_1` (the router's markers at the notch's pins, run
-``notch-probe-1``).
+``notch-probe-1``) and :doc:`leakage_1` (the leakage stage on release 1.1's
+build, runs ``leakage-1`` and ``so-leak-1``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
