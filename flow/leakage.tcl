@@ -202,11 +202,9 @@ foreach inst [$block getInsts] {
     dict incr left "dont_touch"
   } elseif {[string match ICG* $master]} {
     dict incr left "clock gates"
-  } elseif {$clocked && [string match SDF* $master]} {
-    dict incr left "scan and synchronizer flops"
-  } elseif {$clocked} {
-    dict incr left "other registers"
-  } elseif {$clock_pin} {
+  } elseif {$clocked && ![string match SDF* $master]} {
+    dict incr left "registers outside the scan chains (synchronizers)"
+  } elseif {$clock_pin && !$clocked} {
     dict incr left "clock tree"
   } elseif {$name in $scan_cells} {
     dict incr left "scan_en and scan_mode buffer trees"
