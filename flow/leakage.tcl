@@ -167,6 +167,15 @@ set counts_before [threshold_counts]
 
 # cells that may move, and why the others stay
 set scan_cells [concat [buffer_tree scan_en] [buffer_tree scan_mode]]
+# synchronizer stages keep the threshold that synthesis gave them, for their settling time
+set synchronizers {}
+foreach inst [$block getInsts] {
+  foreach pattern $scan_excluded {
+    if {[string match $pattern [$inst getName]]} {
+      dict set synchronizers [$inst getName] 1
+    }
+  }
+}
 set eligible {}
 set left {}
 foreach inst [$block getInsts] {
@@ -202,8 +211,8 @@ foreach inst [$block getInsts] {
     dict incr left "dont_touch"
   } elseif {[string match ICG* $master]} {
     dict incr left "clock gates"
-  } elseif {$clocked && ![string match SDF* $master]} {
-    dict incr left "registers outside the scan chains (synchronizers)"
+  } elseif {$clocked && ([dict exists $synchronizers $name] || ![string match SDF* $master])} {
+    dict incr left "synchronizers and registers outside the scan chains"
   } elseif {$clock_pin && !$clocked} {
     dict incr left "clock tree"
   } elseif {$name in $scan_cells} {
