@@ -17,8 +17,9 @@ read_constraints
 set threshold_order {SL L R}
 set threshold_names {SL SLVT L LVT R RVT}
 
-# a cell is moved only where every path through it keeps this much setup slack at every corner
-set setup_floor 20.0
+# a cell is moved only where every path through it keeps 20 ps of setup slack at every corner. The fill and
+# extraction of the finish stage took 0.7 ps more off a moved cell's path, so the stage judges at 22 ps
+set setup_floor 22.0
 # cells with the most slack go first, so that those near the floor take what is left
 set slack_bands {300 200 150 100 70 50 40 30 25}
 
