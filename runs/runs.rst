@@ -263,6 +263,6 @@ build, runs ``leakage-1`` and ``so-leak-1``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
---record`` wrote it from the whole sign-off run on ``route-u8`` (run
-``so-u8``), and the
-record check of later runs compares against it.
+--record`` wrote it from the whole sign-off run of release 1.2's layout at
+commit ``c973b4c`` (run ``so-r12a``), and the record check of later runs
+compares against it.
