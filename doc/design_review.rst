@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice by reading, against the requirements and the
-locked limits, and the first signed-off layout once more. Each finding below came with a failing case. The table gives the fix now in the specification, or the
+The plan was reviewed by reading, against the requirements and the locked
+limits, before the first layout, before each release's change and after the
+first signed-off layout. Each finding below came with a failing case. The table gives the fix now in the specification, or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument.
 
@@ -440,6 +441,76 @@ Mutant numbers are those of sign-off's draw.
        end of a run (run ``table-bound-3``); bad inputs ``table_bound``,
        ``table_bound_cost``, ``table_bound_draining`` and
        ``table_bound_run_end`` in ``make check-scripts-fail``
+
+Review of the area and power recovery
+-------------------------------------
+
+The plan for recovering the lanes' area and power after release 1.1 was read
+against the requirements, the specification's schedule, lane and table
+sections, the first synthesis record, the lanes' and table builder's RTL and
+the testbench files before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - One table select a block misprices the samples at every block
+       boundary, because back-to-back blocks use alternate halves and up to
+       S + 5 columns of two blocks are in a lane at once.
+     - serious
+     - Each sample keeps its half bit and every stage that reads the table
+       selects by it. Only exact duplicates were priced (specification, Size):
+       one table copy for both BDPCM lanes, one half-select for the three
+       lanes' sums and the position fields once a lane, 673.6 um2 together,
+       6.3% of the lanes. Under a tenth, the RTL stays as released.
+     - the size table's estimates (run ``recovery-1``); the RTL is unchanged,
+       and ``workload`` and ``mixed`` pass at S = 4 and S = 8 in every
+       sign-off and landing run
+   * - A2
+     - A register added on the sums' path makes every first cost beat a
+       cycle late, and a stage taken out without shortening the lock starts
+       builds late; the testbench fixes both latencies.
+     - serious
+     - The latencies stay: S + 18 cycles to the first cost beat, the lock at
+       53, the sums' tap at S + 6 and the word delay of 4 or 5. No RTL step
+       was taken, so none moved.
+     - the table bound in every bench run at both settings (``make
+       check-early-win``, 24 runs); ``make check-lane-order`` and ``make
+       check-win-order``
+   * - A3
+     - The planned clock gates exist already, and a gate on a whole disabled
+       lane would stop its token and sum pulse, so the cost beat would repeat
+       stale sums, and would add a level where the latest sink was at
+       343.6 ps of the 350 ps limit.
+     - serious
+     - The gating candidates are dropped and priced at zero, and the valid,
+       token and sum-pulse registers stay ungated. A leakage stage after the
+       ECO stage moves cells whose every path keeps 20 ps of setup slack at SS
+       to a higher threshold, with the power before and after.
+     - the ``registers`` run (every lane enable, with and without a forced
+       winner); the leakage stage's report and sign-off's power in the
+       release run
+   * - A4
+     - A smaller netlist fails the floorplan check on release 1.1's outline,
+       which holds the starting utilization to 51% to 53%.
+     - serious
+     - A step that lands derives its outline at 52%. No RTL step landed, so
+       the netlist and the outline are release 1.1's.
+     - ``make check-floorplan`` in every landing and release run (51.7%)
+   * - A5
+     - A rework of the BDPCM unit's position fields removes the lines that
+       the planted BDPCM fault patches, and a patch that does not apply fails
+       the faults check.
+     - minor
+     - The patches may be re-cut with the RTL. The RTL is unchanged, so
+       every patch applies as it is.
+     - sign-off's faults check in the release run, four of four
 
 Open items of release 1.0
 -------------------------
