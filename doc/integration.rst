@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Colusa-RC is delivered as one hardened block, ``colusa_rc``, for the encoder's
-top level. These notes describe the released layout (README, Release 1.1) and
+top level. These notes describe the released layout (README, Release 1.2) and
 give what the top needs beyond the ports and registers of :doc:`interface`.
 
 Outline
@@ -23,6 +23,8 @@ coder. The outline is fixed and does not follow the netlist.
        (146.178, 193.32), (0, 193.32)
    * - notch corner
      - (146.178, 98.82), the notch running to the die box's north-east corner
+   * - notch
+     - 141.858 x 94.5 um (13,406 um2), left to the entropy coder
    * - core
      - the L inside a margin of 2.16 um, box (2.16, 2.16) to (285.876, 191.16)
 
@@ -62,8 +64,8 @@ budgets count from the mean clock arrival at the block's registers, not from
 the clock pin. The timing views carry the block's own tree as clock tree
 paths (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk`` and
 ``pclk``) and count it into every arc. In the slow view, the latest ``clk``
-path to a register takes 334 to 377 ps and the latest ``pclk`` path 60 to
-87 ps, over the tables' range of slew at the clock pin. The top balances its tree to the block's clock pins with these
+path to a register takes 317 to 359 ps and the latest ``pclk`` path 62 to
+88 ps, over the tables' range of slew at the clock pin. The top balances its tree to the block's clock pins with these
 latencies.
 
 The slow Liberty already carries the grade: its delay tables are the timer's
@@ -85,13 +87,13 @@ point it reads to 2 ps.
      - timer with the grade
      - timer without derates
    * - ``res_data[0]`` setup to ``clk``, rise, clock and data edges of 0 ps
-     - -33.16
-     - -33.16
-     - -61.73
+     - -41.35
+     - -41.35
+     - -68.83
    * - ``clk`` to ``lvl_data[0]``, rise, clock edge of 0 ps, no outside load
-     - 481.93
-     - 481.93
-     - 435.70
+     - 478.59
+     - 478.59
+     - 432.57
 
 The timing model keeps no exception that has ``-through`` or ``-to``, so the
 clock-crossing bounds between ``clk`` and ``pclk`` are not in it, and a port
@@ -221,7 +223,7 @@ Views
 Not signed off
 --------------
 
-Every item of the block is signed off at release 1.1, and nothing is left in
+Every item of the block is signed off at release 1.2, and nothing is left in
 ``signoff/pending``. Two limits of the hand-off remain: the SRAM figures named
 above are estimates, and the timing views carry no clock-crossing exception.
 The shift budgets hold only in the test environment assumed above.

@@ -450,6 +450,14 @@ handshake registers are not gated. In ``scan_mode`` the resets come straight
 from ``rst_n`` and ``presetn``. There are eight scan chains, seven on ``clk``
 and one on ``pclk``.
 
+The clock tree meets the 60 ps clock limit when it is built, so that no later
+stage has to split a clock net. The tree builder's slew aim holds at the
+leaves, and its trunks under the clock gates routed up to 9 ps slower than
+their placement estimates. Each trunk driver is therefore sized up until its
+loads read 42 ps on those estimates, 12 ps under the 54 ps at which the
+routed layout's repair would act. A trunk is not split at the tree stage,
+because a split adds a level to its branch and skew to the tree.
+
 Grade
 -----
 
@@ -477,6 +485,15 @@ mode uses its output.
 Folding aging into the late derate is conservative for hold by 6% of the
 capture clock's unshared path, and is used instead of a second hold analysis.
 Hold is checked at SS and FF.
+
+After the routed layout is repaired, a cell whose every path keeps 20 ps of
+setup slack at SS under these derates moves to the next threshold up (SLVT to
+LVT, LVT to RVT). The kit draws each cell with the same footprint in every
+threshold, so no wire changes. The stage judges at 22 ps, because fill and the
+final extraction took up to 0.7 ps more from such a path. Hold and the
+transition limits must stay met. Clock tree cells, clock gates, synchronizer
+stages and the ``scan_en`` and ``scan_mode`` buffer trees keep their threshold.
+SLVT cells are at most 32% of the cells.
 
 The macros have a typical timing view only, which serves every corner with the
 derates above. Figures that rest on it are estimates: every path into or out of

@@ -235,6 +235,38 @@ picoseconds.
      - 356 router markers; sign-off DRC not run
      - 151,750 placed, 26,369 of them moved to a higher threshold
      - 20,323 (cells)
+   * - ``notch-probe-1``
+     - ``ab7d078``, release 1.1's layout
+     - readings of the router's checker on the final database, no stage run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 356 router markers, all at the notch's pins
+     - 151,750 placed
+     - 20,323 (cells)
+   * - ``so-r12a``
+     - ``c973b4c``, release 1.1's build from the scan stage on
+     - ``make layout`` with the tree-stage sizing and the leakage stage, the
+       whole sign-off with ``--record``, own checks
+     - +21.3 (SS), +233.5 (FF); sign-off +25.6
+     - 0.0
+     - +26.1 (SS), +11.5 (FF); sign-off +11.2
+     - 28 tracks on 28 gcell edges, cleared by detailed routing
+     - 356 router markers; sign-off DRC clean
+     - 106,685 synthesized, 151,816 placed
+     - 20,317 (cells)
+   * - ``release-1.2``
+     - ``b83facb``, clean checkout, empty build folder
+     - ``make signoff``: every stage, sign-off with the block's faults, own
+       checks and reports
+     - +21.3 (SS), +233.5 (FF); sign-off +25.6
+     - 0.0
+     - +26.1 (SS), +11.5 (FF); sign-off +11.2
+     - 28 tracks on 28 gcell edges, cleared by detailed routing
+     - 356 router markers; sign-off DRC clean
+     - 106,685 synthesized, 151,816 placed
+     - 20,317 (cells)
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
@@ -258,8 +290,9 @@ cost unit and the level buffers never win a lane before its first word, run
 testbench, run ``so-tb3``), :doc:`recovery_1` (release 1.1 measured by unit,
 lane part and power, and the recovery estimates, run ``recovery-1``),
 :doc:`notch_markers_1` (the router's markers at the notch's pins, run
-``notch-probe-1``) and :doc:`leakage_1` (the leakage stage on release 1.1's
-build, runs ``leakage-1`` and ``so-leak-1``).
+``notch-probe-1``), :doc:`leakage_1` (the leakage stage on release 1.1's
+build, runs ``leakage-1`` and ``so-leak-1``) and :doc:`release_1_2` (the
+release run of release 1.2 and its record run ``so-r12a``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
