@@ -34,8 +34,13 @@ for file in $libraries; do
   library_list="$library_list${library_list:+, }'$file'"
 done
 
+define_flags=""
+for define in ${RTL_DEFINES:-}; do
+  define_flags="$define_flags -D $define"
+done
+
 # shellcheck disable=SC2086
-gatesyn ref --top "$TOP" $library_flags --remove-port scan_out --threads "$THREADS" \
+gatesyn ref --top "$TOP" $library_flags $define_flags --remove-port scan_out --threads "$THREADS" \
   --findings "$work/in/reference.findings" -o "$work/in/reference.v" $RTL_FILES
 
 # an x that the RTL leaves (a read past the end of an array, say) may take any value in the netlist

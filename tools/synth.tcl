@@ -27,7 +27,14 @@ set_keep_registers
 # cells keep their unit in their names
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# the level's defines, NAME=VALUE words (none for colusa_rc)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff -read_dir grade $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
