@@ -1,5 +1,8 @@
+# the level: colusa_rc (four samples a cycle, the default) or colusa_rc_s8 (eight); both have the top colusa_rc
+DESIGN ?= colusa_rc
 TOP := colusa_rc
-BUILD := build/$(TOP)
+BUILD := build/$(DESIGN)
+DESIGN_FILE := $(if $(filter colusa_rc,$(DESIGN)),design.json,designs/$(DESIGN).json)
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_VT ?= LVT SLVT RVT
@@ -7,12 +10,14 @@ SYNTH_VT ?= $(FLOW_VT)
 SYNTH_EFFORT ?= medium
 EQUIVALENCE_BUDGET_S ?= 1800
 PACKAGES := rtl/rc_pkg.sv $(filter-out rtl/rc_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
-RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null), \
   $(PACKAGES) $(filter-out $(PACKAGES) rtl/$(TOP).sv,$(sort $(wildcard rtl/rc_*.sv))) rtl/$(TOP).sv)
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# the level's defines as NAME=VALUE words, from its design description
+RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in json.load(open("$(DESIGN_FILE)")).get("defines", {}).items()))')
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SUPPLY_GRID ?= upper
 
-export SUPPLY_GRID TOP THREADS PLATFORM_DIR FLOW_VT SYNTH_VT SYNTH_EFFORT RTL_FILES EQUIVALENCE_BUDGET_S
+export SUPPLY_GRID DESIGN TOP THREADS RTL_DEFINES PLATFORM_DIR FLOW_VT SYNTH_VT SYNTH_EFFORT RTL_FILES EQUIVALENCE_BUDGET_S
 
 include tools/tools.mk
 
@@ -29,9 +34,9 @@ FINAL := $(BUILD)/final
 LOGS := $(BUILD)/logs
 
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc constraints/clocks.tcl constraints/interface.tcl grade/long_life.tcl
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn_$(SUPPLY_GRID).tcl \
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/levels/$(DESIGN).tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn_$(SUPPLY_GRID).tcl \
   flow/scan_swap.tcl grade/long_life_routing.tcl
-STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/repair.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
+STAGE_SCRIPTS := flow/settings.tcl flow/levels/$(DESIGN).tcl flow/stage.tcl flow/repair.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
 
 .PHONY: synth floorplan place check-floorplan regions netlist-def picture equivalence early ci-flow clean \
   scan check-scan cts global-route route eco leakage finish gds views layout equivalence-final picture-final
@@ -55,13 +60,13 @@ STAMPS := $(BUILD)/stamps
 .PHONY: FORCE
 
 $(STAMPS)/synth: FORCE
-	@sh scripts/stamp.sh $@ $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+	@sh scripts/stamp.sh $@ $(RTL_FILES) $(DESIGN_FILE) $(CONSTRAINTS) tools/synth.tcl
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
 	@sh scripts/stamp.sh $@ $(NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS)
 
 $(STAMPS)/place: $(FLOORPLAN) FORCE
-	@sh scripts/stamp.sh $@ $(FLOORPLAN) flow/place.tcl flow/repair.tcl flow/settings.tcl $(CONSTRAINTS) grade/long_life_routing.tcl
+	@sh scripts/stamp.sh $@ $(FLOORPLAN) flow/place.tcl flow/repair.tcl flow/settings.tcl flow/levels/$(DESIGN).tcl $(CONSTRAINTS) grade/long_life_routing.tcl
 
 $(STAMPS)/scan: $(PLACED) FORCE
 	@sh scripts/stamp.sh $@ $(PLACED) flow/scan_stitch.tcl flow/scan_order.tcl $(STAGE_SCRIPTS)

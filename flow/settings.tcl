@@ -24,20 +24,17 @@ lappend fast_libraries $platform/lib/NLDM/fakeram7_128x64.lib
 # the tree builder may size and copy the clock gates among ICGx2 to ICGx5 (the DC variants and ICGx1 stay out)
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDFL* ICGx1_* ICGx2p67DC* ICGx4DC* ICGx5p33DC* ICGx6* ICGx8*}
 
-# outline, fixed: the L's core holds the frozen netlist's cells at scan-flop size (16,359 um2), its taps and the
-# twelve macros (4,334 um2) at 52% starting utilization (the specification, Floorplan); the core box is 1.5:1,
-# its width a multiple of two sites and its height of two rows, so the notch corner sits on the site and row grid
+# outline, fixed per level at its frozen netlist: the L's core holds the cells at scan-flop size, the taps and the
+# twelve macros at 52% starting utilization (the specification, Floorplan); the core box is 1.5:1, its width a
+# multiple of two sites and its height of two rows, so the notch corner sits on the site and row grid. The level
+# file holds the core box, the die and notch corners and the M9 strap sets, written by scripts/outline.py
+set level [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "colusa_rc"}]
 set utilization 0.52
 set aspect 1.5
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
-set core_width 283.716
-set core_height 189.0
-# core box corners, the die's north-east corner and the notch corner, in um
-set core_box {2.16 2.16 285.876 191.16}
-set die_corner {288.036 193.32}
-set notch_corner {146.178 98.82}
+source [file join [file dirname [info script]] levels $level.tcl]
 # the floorplan check's window on the starting utilization
 set utilization_window {0.51 0.53}
 
@@ -67,13 +64,11 @@ set grid_m8_pitch 11.34
 set grid_m8_first 2.835
 set grid_m8_pair 5.67
 set grid_m9_width 0.16
-# M9 pairs, VDD 2.16 um east of VSS, in sets of offset, pitch and pairs: 4.32 um over the residual columns
-# (x 2.16 to 45) and the level columns (x 190 to 286), so that three or four straps of each net cross every
+# M9 pairs, VDD 2.16 um east of VSS, in sets of offset, pitch and pairs (grid_m9_sets, from the level file):
+# 4.32 um over the residual columns and the level columns, so that three or four straps of each net cross every
 # macro's bars, and 10.8 um between them. The middle set's first VSS strap lies just inside the rows east of
-# the residual macros, which start at x 52.65: a rail's free end of 7.6 um there, with two clock buffers on it,
-# dropped 18 mV
+# the residual macros: a rail's free end of 7.6 um there, with two clock buffers on it, dropped 18 mV
 set grid_m9_pair 2.16
-set grid_m9_sets {1.0 4.32 10 50.74 10.8 13 188.488 4.32 22}
 
 # pins
 set pin_depth 0.24

@@ -1,7 +1,12 @@
 package rc_pkg;
 
-  // sizing
+  // sizing: samples a cycle, 4 by default; a level of the block sets another value with the define
+  // RC_SAMPLES_PER_CYCLE (8 for colusa_rc_s8)
+`ifdef RC_SAMPLES_PER_CYCLE
+  localparam int SAMPLES_PER_CYCLE = `RC_SAMPLES_PER_CYCLE;
+`else
   localparam int SAMPLES_PER_CYCLE = 4;
+`endif
   localparam int BEAT_SAMPLES = 8;
 
   // port widths

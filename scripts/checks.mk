@@ -15,6 +15,27 @@ CLOCK_TABLES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/cl
 
 .PHONY: checks check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win check-mutant-proof check-lane-order check-win-order check-scripts-fail
 
+# colusa_rc's synthesized netlist, byte for byte the released one, whichever level is being built
+.PHONY: check-netlist-kept check-outline outline
+check-netlist-kept:
+	$(MAKE) synth DESIGN=colusa_rc
+	@sh scripts/check_digest.sh runs/colusa_rc_netlist.sha256 build/colusa_rc/synth/$(TOP).v
+
+# each level's outline settings against the outline rules, from the cell area recorded in them
+OUTLINE_LEFS = --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+check-outline:
+	@for file in flow/levels/*.tcl; do \
+	  level=$$(basename $$file .tcl); \
+	  cells=$$(awk '$$1 == "set" && $$2 == "outline_cell_area" {print $$3}' $$file); \
+	  test -n "$$cells" || { echo "outline check could not run: $$file records no cell area"; exit 1; }; \
+	  python3 scripts/outline.py $$level $(OUTLINE_LEFS) --cells $$cells --compare --output $$file || exit 1; \
+	done
+
+# writes the level's outline settings from its synthesized netlist; done once, at the level's frozen netlist
+OUTLINE_SOURCE ?= synthesized netlist of commit $(shell git rev-parse --short HEAD)
+outline: $(NETLIST)
+	python3 scripts/outline.py $(DESIGN) $(OUTLINE_LEFS) --netlist $(NETLIST) --source "$(OUTLINE_SOURCE)" --output flow/levels/$(DESIGN).tcl
+
 checks: check-floorplan check-clock-skew check-clock-slew check-clock-wire check-slvt check-scan-shift check-xreset check-early-win \
   check-mutant-proof check-lane-order check-win-order
 
@@ -184,4 +205,8 @@ check-scripts-fail: $(PLACED)
 	$(call expect_failure,sum_align,FAILED: the property fails,$(ALIGN_PROOF) --replace --patch tests/cases/lane_sum_align/vertical_sums_ignore_stop.patch --work $(CASES)/sum_align --report $(CASES)/sum_align.rpt)
 	$(call expect_failure,mutant_proof,FAILED: the mutant differs,$(TABLE_PROOF) --patch tests/cases/mutant_proof/dirty_clear_at_reset.patch --work $(CASES)/mutant_proof --report $(CASES)/mutant_proof.rpt)
 	$(abstract_cases)
+	@sed '1a // changed' build/colusa_rc/synth/$(TOP).v > $(CASES)/netlist_changed.v
+	$(call expect_failure,netlist_kept,digest check failed,sh scripts/check_digest.sh runs/colusa_rc_netlist.sha256 $(CASES)/netlist_changed.v)
+	@sed 's/^set core_width .*/set core_width 290.0/' flow/levels/colusa_rc.tcl > $(CASES)/outline_moved.tcl
+	$(call expect_failure,outline,does not follow the outline rules,python3 scripts/outline.py colusa_rc $(OUTLINE_LEFS) --cells 16359.2 --compare --output $(CASES)/outline_moved.tcl)
 	@echo "every check failed on its bad input"

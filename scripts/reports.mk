@@ -57,7 +57,7 @@ synth-samples8:
 # netlist's power by unit from the last whole sign-off's power table (its workload, TT)
 UNIT_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/*_SS_*.lib* $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 UNIT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef
-POWER_TABLE ?= build/signoff/$(TOP)/power/instances.tsv
+POWER_TABLE ?= build/signoff/$(DESIGN)/power/instances.tsv
 .PHONY: report-units
 report-units:
 	@mkdir -p $(REPORTS)
