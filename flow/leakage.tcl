@@ -104,6 +104,7 @@ proc threshold_counts {} {
 
 # worst slack by corner and limit violations, with scan_mode free as the electrical repair judges them
 proc measure {} {
+  global macro_pins
   set figures {}
   foreach corner {slow fast} {
     foreach {check side} {setup -max hold -min} {
@@ -114,6 +115,17 @@ proc measure {} {
       dict set figures "$check $corner" $slack
     }
   }
+  set least ""
+  foreach pin $macro_pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($least eq "" || $slack < $least)} {
+      set least $slack
+    }
+  }
+  if {$least eq ""} {
+    error "leakage: no setup slack at the SRAM macros' pins"
+  }
+  dict set figures "setup macros" $least
   unset_case_analysis [get_ports scan_mode]
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
@@ -161,6 +173,30 @@ proc buffer_tree {port} {
   return $cells
 }
 
+# data, address and enable inputs and data outputs of the SRAM macros
+set macro_inputs {}
+set macro_outputs {}
+set macro_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne $macro_master
+      || !([string match $residual_pattern $name] || [string match $level_pattern $name])} {
+    continue
+  }
+  incr macro_count
+  foreach pin [get_pins -of_objects [dict get $sta_cells $name]] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend macro_outputs $pin
+    } elseif {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+      lappend macro_inputs $pin
+    }
+  }
+}
+if {![llength $macro_inputs] || ![llength $macro_outputs]} {
+  error "leakage: no data pins found on the SRAM macros ($macro_count macros)"
+}
+set macro_pins [concat $macro_inputs $macro_outputs]
+
 # before
 set wires_before [wire_state]
 set before [measure]
@@ -177,6 +213,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# cells on paths that start or end at a macro pin keep their threshold, because those paths rest on the macro's
+# typical-only timing view. In release 1.2 this stage took the worst setup slack into the macros at SS from 173 to 33 ps
+set macro_paths {}
+foreach cell [concat [get_fanin -to $macro_inputs -flat -only_cells -trace_arcs all] \
+    [get_fanout -from $macro_outputs -flat -only_cells -trace_arcs all]] {
+  if {[get_full_name $cell] ne ""} {
+    dict set macro_paths [layout_name $cell] 1
+  }
+}
+puts "leakage: [dict size $macro_paths] cells on paths from and to $macro_count SRAM macros"
 set eligible {}
 set left {}
 foreach inst [$block getInsts] {
@@ -222,6 +268,8 @@ foreach inst [$block getInsts] {
     dict incr left "no master of the same footprint a threshold up"
   } elseif {[pin_least $name slack_max] eq ""} {
     dict incr left "no timed path"
+  } elseif {[dict exists $macro_paths $name]} {
+    dict incr left "on paths from and to the SRAM macros"
   } else {
     dict set eligible $name 1
   }
@@ -529,6 +577,8 @@ foreach corner {slow fast} {
     lappend lines [format "  %-4s %-5s %9.1f %9.1f ps" $corner $check [dict get $before "$check $corner"] [dict get $after "$check $corner"]]
   }
 }
+lappend lines [format "  macro pins %9.1f %9.1f ps, setup over all corners" [dict get $before "setup macros"] \
+  [dict get $after "setup macros"]]
 foreach limit {slew capacitance fanout} {
   lappend lines [format "  %-10s %9d %9d violations" $limit [dict get $before $limit] [dict get $after $limit]]
 }
