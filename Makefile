@@ -66,7 +66,7 @@ $(STAMPS)/floorplan: $(NETLIST) FORCE
 	@sh scripts/stamp.sh $@ $(NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS)
 
 $(STAMPS)/place: $(FLOORPLAN) FORCE
-	@sh scripts/stamp.sh $@ $(FLOORPLAN) flow/place.tcl flow/repair.tcl flow/settings.tcl flow/levels/$(DESIGN).tcl $(CONSTRAINTS) grade/long_life_routing.tcl
+	@sh scripts/stamp.sh $@ $(FLOORPLAN) flow/place.tcl flow/regions.tcl flow/repair.tcl flow/settings.tcl flow/levels/$(DESIGN).tcl $(CONSTRAINTS) grade/long_life_routing.tcl
 
 $(STAMPS)/scan: $(PLACED) FORCE
 	@sh scripts/stamp.sh $@ $(PLACED) flow/scan_stitch.tcl flow/scan_order.tcl $(STAGE_SCRIPTS)
@@ -214,12 +214,17 @@ include scripts/handoff.mk
 # landing checks
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci function-signoff
+.PHONY: ci ci-s8 function-signoff
 
 function-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/$(DESIGN)_function
 
-ci: function-signoff check-early-win check-mutant-proof check-lane-order check-win-order ci-flow check-scripts-fail
+ci: function-signoff check-early-win check-mutant-proof check-lane-order check-win-order ci-flow check-scripts-fail \
+  check-netlist-kept check-outline ci-s8
+
+# the eight-sample level: its design, bench and goals, and its flow through placement and early sign-off
+ci-s8:
+	$(MAKE) function-signoff ci-flow DESIGN=colusa_rc_s8 FUNCTION_CHECKS=lock,design,bench,goals
 
 # whole sign-off: every stage to the GDS and views, the command, then the project's own measurements
 .PHONY: signoff

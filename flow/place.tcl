@@ -25,6 +25,7 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(FLOORPLAN_DB)
+source flow/regions.tcl
 
 # every name in the constraints must match
 log_begin $out/constraints.log

@@ -92,6 +92,11 @@ set congestion_iterations 100
 
 # placement
 set place_density 0.70
+# units held to quarters, as quarter and unit list pairs (REGION_PLAN, for trials); both levels are placed without
+# regions, because at eight samples a cycle the plan's regions cost 300 ps or more at placement (runs place-s8-r1
+# and place-s8-r2)
+set unit_regions [expr {[info exists ::env(REGION_PLAN)] ? $::env(REGION_PLAN) : {}}]
+set region_type INCLUSIVE
 
 # scan: chains 0 to 6 on clk and chain 7 on pclk, ports scan_in[n] and scan_out[n]
 set scan_chains {clk {0 1 2 3 4 5 6} pclk {7}}

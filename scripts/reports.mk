@@ -44,24 +44,17 @@ report-scan-enable:
 	  cat $(REPORTS)/scan_enable_$$corner.rpt; \
 	done
 
-# the same RTL at eight samples a cycle, synthesized for the size table only; rtl/ itself is never touched
-SAMPLES8 ?= $(BUILD)/samples8
-.PHONY: synth-samples8
-synth-samples8:
-	@rm -rf $(SAMPLES8)/rtl && mkdir -p $(SAMPLES8)/rtl && cp $(RTL_FILES) $(SAMPLES8)/rtl/
-	sed -i 's/localparam int SAMPLES_PER_CYCLE = 4;/localparam int SAMPLES_PER_CYCLE = 8;/' $(SAMPLES8)/rtl/rc_pkg.sv
-	grep -q 'localparam int SAMPLES_PER_CYCLE = 8;' $(SAMPLES8)/rtl/rc_pkg.sv
-	$(MAKE) synth BUILD=$(SAMPLES8) RTL_FILES="$(addprefix $(SAMPLES8)/,$(RTL_FILES))"
-
 # cells, area and flops by unit and lane part, in the synthesized and the final netlists, and the final
 # netlist's power by unit from the last whole sign-off's power table (its workload, TT)
 UNIT_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/*_SS_*.lib* $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 UNIT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef
 POWER_TABLE ?= build/signoff/$(DESIGN)/power/instances.tsv
-.PHONY: report-units
-report-units:
+.PHONY: report-units report-units-synth
+report-units-synth: $(NETLIST)
 	@mkdir -p $(REPORTS)
 	python3 scripts/measure_units.py $(NETLIST) --liberty '$(UNIT_LIBERTY)' --report $(REPORTS)/units_synth.rpt
+
+report-units: report-units-synth
 	python3 scripts/measure_units.py $(FINAL)/$(TOP).v --liberty '$(UNIT_LIBERTY)' --lef '$(UNIT_LEF)' \
 	  --power $(POWER_TABLE) --report $(REPORTS)/units_final.rpt
 
