@@ -48,12 +48,21 @@ set west_top [expr {$residual_bottom - $macro_halo_y - 2}]
 
 # west edge: residual input beside its banks, then the clocks, the APB and scan
 place_along {res_*} $edge_pin_layer $west $ym $west_top
-place_along {clk pclk} $clock_pin_layer $west [expr {$ym - 6}] $ym
+if {$clock_pin_edge eq "notch"} {
+  place_along {pclk} $clock_pin_layer $west [expr {$ym - 3}] $ym
+} else {
+  place_along {clk pclk} $clock_pin_layer $west [expr {$ym - 6}] $ym
+}
 place_along {rst_n presetn apb_*} $edge_pin_layer $west [expr {$ym - 40}] [expr {$ym - 6}]
 place_along {scan_*} $edge_pin_layer $west [expr {$ym - 55}] [expr {$ym - 40}]
 
-# notch: context load on its west side, level output on its floor
+# notch: context load on its west side, level output on its floor, and clk in the corner below the context pins
 place_along {ctx_*} $edge_pin_layer $notch_west [expr {$die_notch_y + 10}] [expr {$die_height - 10}]
+if {$clock_pin_edge eq "notch"} {
+  place_along {clk} $clock_pin_layer $notch_west [expr {$die_notch_y + 2}] [expr {$die_notch_y + 8}]
+} elseif {$clock_pin_edge ne "west"} {
+  error "clock_pin_edge is $clock_pin_edge, not west or notch"
+}
 place_along {lvl_*} $floor_pin_layer $notch_south [expr {$die_notch_x + 5}] [expr {$die_width - 5}]
 
 # south edge under the south-east quarter: cost output

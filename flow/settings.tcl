@@ -76,6 +76,11 @@ set edge_pin_layer M4
 set floor_pin_layer M5
 # the clock pins sit on a trunk layer, so nothing above the leaf buffers leaves M5 and M6
 set clock_pin_layer M6
+# clk enters on the west edge beside pclk, or, where the level file sets notch, at the notch's inner corner, the
+# edge point nearest the sinks' centroid
+if {![info exists clock_pin_edge]} {
+  set clock_pin_edge west
+}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R

@@ -134,6 +134,8 @@ check-win-order:
 # each check on its bad inputs in tests/cases: it must fail, and for the reason named
 CASES := $(CHECKS)/cases
 CLOCK_CASE := tests/cases/clock_tree
+CHECKER_CASE := tests/cases/checker_markers
+CHECKER_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 define expect_failure
 	@$(3) > $(CASES)/$(1).log 2>&1 && { echo "$(1): passed on a bad input"; exit 1; } || true
@@ -161,6 +163,8 @@ check-scripts-fail: $(PLACED)
 	$(call expect_failure,slvt_share,SLVT share check failed,python3 scripts/check_slvt_share.py tests/cases/slvt_share/slvt_heavy.v --report $(CASES)/slvt_share.rpt)
 	$(call expect_failure,slvt_netlist,could not run,python3 scripts/check_slvt_share.py tests/cases/slvt_share/missing_comma.v --report $(CASES)/slvt_netlist.rpt)
 	$(call expect_failure,router_markers,not parsed,python3 scripts/router_markers.py tests/cases/router_markers/bbox_missing.rpt $(FLOORPLAN:.odb=.def) --output $(CASES)/router_markers.rpt)
+	$(call expect_failure,checker_truncated,not parsed,python3 scripts/checker_markers.py $(CHECKER_CASE)/truncated.rpt $(CHECKER_CASE)/shapes.txt --def $(CHECKER_CASE)/case.def --lef $(CHECKER_LEF) --output $(CASES)/checker_truncated.rpt)
+	$(call expect_failure,checker_unexplained,checker markers not explained,python3 scripts/checker_markers.py $(CHECKER_CASE)/foreign_metal.rpt $(CHECKER_CASE)/shapes.txt --def $(CHECKER_CASE)/case.def --lef $(CHECKER_LEF) --output $(CASES)/checker_unexplained.rpt)
 	$(call expect_failure,scan_shift,scan shift check failed: chain 3,python3 scripts/check_scan_shift.py tests/cases/scan_shift/scan_case_gate_off.v --top scan_case --work $(CASES)/scan_shift --report $(CASES)/scan_shift.rpt --simulate "$(SIMULATE)" --cells $(CELL_MODELS) --macro-model models/fakeram7_128x64.sv)
 	@cp -r rtl $(CASES)/xreset/
 	@patch -s -d $(CASES)/xreset -p1 --fuzz=0 < tests/cases/xreset/lvl_valid_without_reset.patch

@@ -28,6 +28,9 @@ M9_ROW_PITCH = 10.8
 M9_RESIDUAL_START = -1.16
 M9_MIDDLE_AFTER = 6.804
 M9_LEVEL_BEFORE = 5.48
+# levels whose clk pin leaves the west edge (flow/settings.tcl, pins): on the larger die the notch's inner corner
+# took 28 ps off the tree stage's insertion (run tree-s8-1)
+CLOCK_PIN_EDGE = {"colusa_rc_s8": "notch"}
 FLOP = re.compile(r"^DFFHQN(x[0-9]+_ASAP7_75t_.*)$")
 
 
@@ -110,6 +113,9 @@ def settings(level, source, shape):
         "# M9 pairs in sets of offset, pitch and pairs: over the residual columns, between them and over the level columns",
         "set grid_m9_sets {" + " ".join(f"{number(offset)} {number(pitch)} {count}" for offset, pitch, count in shape["m9"]) + "}",
     ]
+    if level in CLOCK_PIN_EDGE:
+        lines += ["# clk pin at the notch's inner corner, nearest the sinks' centroid",
+                  f"set clock_pin_edge {CLOCK_PIN_EDGE[level]}"]
     return "\n".join(lines) + "\n"
 
 

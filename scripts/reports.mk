@@ -4,11 +4,13 @@ REPORT_SPEF ?= $(FINAL)/$(TOP).spef
 REPORT_DEF ?= $(FINAL)/$(TOP).def
 PIN_TABLE ?= doc/pins.rst
 
-.PHONY: reports report-setup report-clock-wire report-scan-enable report-router-markers pin-table
+.PHONY: reports report-setup report-clock-wire report-clock-segments report-scan-enable report-router-markers \
+  report-checker-markers pin-table
 
 # one layout session at a time
 .NOTPARALLEL: reports
-reports: report-setup report-clock-wire report-scan-enable report-router-markers pin-table
+reports: report-setup report-clock-wire report-clock-segments report-scan-enable report-router-markers \
+  report-checker-markers pin-table
 
 # setup in function at the slow corner, with the grade's derates and with on-chip variation alone
 report-setup:
@@ -25,10 +27,38 @@ report-clock-wire: $(CHECKS)/clocks/wires.tsv
 	  || { cat $(REPORTS)/clock_wire.rpt; exit 1; }
 	@cat $(REPORTS)/clock_wire.rpt
 
+# clk's insertion at SS by segment (entry wire, trunk, gates, leaves) for the latest and earliest sink, the mean
+# over every sink and each macro clock pin; SEGMENT_DB names another database, timed on placement estimates
+# unless SEGMENT_SPEF is given too, and SEGMENT_TABLE a file for every sink's segments
+SEGMENT_DB ?= $(REPORT_DB)
+SEGMENT_SPEF ?= $(if $(filter $(REPORT_DB),$(SEGMENT_DB)),$(REPORT_SPEF))
+SEGMENT_REPORT ?= $(REPORTS)/clock_segments.rpt
+report-clock-segments:
+	@mkdir -p $(dir $(SEGMENT_REPORT)) $(LOGS)
+	SEGMENT_DB=$(SEGMENT_DB) SEGMENT_SPEF=$(SEGMENT_SPEF) SEGMENT_REPORT=$(SEGMENT_REPORT) \
+	  $(LAYOUT) scripts/clock_segments.tcl > $(LOGS)/report_clock_segments.log 2>&1 \
+	  || { tail -n 5 $(LOGS)/report_clock_segments.log; exit 1; }
+	@sed -n '1,/^macro clock pins/p' $(SEGMENT_REPORT)
+
 # the router's markers after fill, by type, layer and the port pin that they touch
 report-router-markers:
 	@mkdir -p $(REPORTS)
 	python3 scripts/router_markers.py $(FINAL)/drc.rpt $(REPORT_DEF) --output $(REPORTS)/router_markers.rpt
+
+# OpenROAD's own checker on the final layout, each marker classified by the shapes at its box; OpenROAD can't
+# read the router's database, so it checks a DEF written from it
+OPENROAD ?= openroad
+CHECKER := $(REPORTS)/checker
+CHECKER_NOTCH = $(shell awk '$$1 == "set" && $$2 == "notch_corner" {gsub(/[{}]/, ""); print $$3, $$4}' flow/levels/$(DESIGN).tcl)
+report-checker-markers:
+	@mkdir -p $(CHECKER) $(LOGS)
+	CHECKER_DB=$(REPORT_DB) CHECKER_DEF=$(CHECKER)/$(TOP).def $(LAYOUT) scripts/checker_def.tcl > $(LOGS)/checker_def.log 2>&1 \
+	  || { tail -n 5 $(LOGS)/checker_def.log; exit 1; }
+	CHECKER_DEF=$(CHECKER)/$(TOP).def CHECKER_REPORT=$(CHECKER)/markers.rpt CHECKER_SHAPES=$(CHECKER)/shapes.txt \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/checker_markers.tcl > $(LOGS)/checker.log 2>&1 \
+	  || { tail -n 5 $(LOGS)/checker.log; exit 1; }
+	python3 scripts/checker_markers.py $(CHECKER)/markers.rpt $(CHECKER)/shapes.txt --def $(CHECKER)/$(TOP).def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --notch $(CHECKER_NOTCH) --output $(REPORTS)/checker_markers.rpt
 
 # the block's pins for the integration notes
 pin-table:

@@ -9,3 +9,5 @@ set die_corner {352.728 236.52}
 set notch_corner {178.524 120.42}
 # M9 pairs in sets of offset, pitch and pairs: over the residual columns, between them and over the level columns
 set grid_m9_sets {1 4.32 10 50.74 10.8 19 252.856 4.32 22}
+# clk pin at the notch's inner corner, nearest the sinks' centroid
+set clock_pin_edge notch

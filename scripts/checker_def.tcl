@@ -1,0 +1,2 @@
+read_db $::env(CHECKER_DB)
+write_def $::env(CHECKER_DEF)
