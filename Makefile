@@ -231,5 +231,6 @@ ci-s8:
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
-	$(MAKE) -k checks report-setup report-clock-wire report-scan-enable report-router-markers THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k checks report-setup report-clock-wire report-clock-segments report-scan-enable report-router-markers \
+	  report-checker-markers THREADS=$(THREADS) || status=1; \
 	exit $$status
