@@ -9,7 +9,9 @@ proc stop {text} {
   exit 1
 }
 
-foreach path [list $database $spef] {
+# SETUP_SPEF=placement times a placed database on placement estimates
+set estimated [expr {$spef eq "placement"}]
+foreach path [expr {$estimated ? [list $database] : [list $database $spef]}] {
   if {![file exists $path]} {
     stop "no file $path"
   }
@@ -63,14 +65,26 @@ if {[llength $unlinked]} {
 
 # the port budgets follow the mean clock arrival, so the parasitics come before the constraints; they are
 # read once more after them, since a load set after the SPEF is timed wrongly until it is read again
-read_spef $spef
-set ::clock_tree_built 1
+if {$estimated} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
+set ::clock_tree_built [expr {!$estimated}]
 read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+if {!$estimated} {
+  set_propagated_clock [all_clocks]
+}
+if {$estimated} {
+  estimate_parasitics -placement
+  set annotation ""
+} else {
+  read_spef $spef
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+}
 
 # every driver with a load has parasitics
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 set loaded_unannotated {}
 foreach line [split $annotation \n] {
@@ -149,6 +163,21 @@ if {[dict size $units] == 0} {
   stop "no register matches the BDPCM decision units ($unit_pattern)"
 }
 
+# the quantizer's registers into the three lanes' registers, the wire that the region plan budgets
+set quant_registers {}
+set lane_registers {}
+foreach cell $flops {
+  set name [get_full_name $cell]
+  if {[string match u_quant.* $name]} {
+    lappend quant_registers $cell
+  } elseif {[string match u_lane_* $name]} {
+    lappend lane_registers $cell
+  }
+}
+if {![llength $quant_registers] || ![llength $lane_registers]} {
+  stop "found [llength $quant_registers] quantizer and [llength $lane_registers] lane registers"
+}
+
 # worst path to each endpoint, over the timer's own path groups
 set path_limit 1000000
 proc endpoint_slacks {args} {
@@ -211,6 +240,7 @@ set groups {
   into     "into the SRAMs"
   out      "out of the SRAMs"
   bdpcm    "BDPCM recurrence"
+  quant    "quantizer to lanes"
 }
 set estimates {into out}
 
@@ -223,6 +253,7 @@ proc group_slacks {} {
   dict set result into [endpoint_slacks -to $::macros]
   dict set result out [endpoint_slacks -from $::macro_clocks]
   dict set result bdpcm [endpoint_slacks -from $::unit_registers -to [concat $::unit_registers $::unit_gates]]
+  dict set result quant [endpoint_slacks -from $::quant_registers -to $::lane_registers]
   dict set result feedthrough [keep_kind $from_inputs port]
   return $result
 }
@@ -267,8 +298,13 @@ proc summary_table {all_slacks} {
 set report {}
 lappend report "setup timing in function at the slow corner (SS), with the long-life grade's derates"
 lappend report "database $database"
-lappend report "parasitics $spef ($unannotated drivers without parasitics, none of them loaded)"
-lappend report "constraints constraints/func.sdc, clocks propagated"
+if {$estimated} {
+  lappend report "parasitics estimated from the placement"
+  lappend report "constraints constraints/func.sdc, clocks ideal"
+} else {
+  lappend report "parasitics $spef ($unannotated drivers without parasitics, none of them loaded)"
+  lappend report "constraints constraints/func.sdc, clocks propagated"
+}
 foreach clock [all_clocks] {
   lappend report [format "clock %-5s period %.0f ps" [get_name $clock] [get_property $clock period]]
 }
