@@ -246,14 +246,19 @@ if {$halo_failures == 0} {
 }
 
 # pins by interface
-set sides {
-  west {res_* apb_* clk pclk rst_n presetn scan_*}
-  notch_west {ctx_*}
-  notch_south {lvl_*}
-  south {cost_*}
-}
+# clk enters on the west edge, or at the notch's inner corner where the level sets clock_pin_edge to notch
+set sides [dict create west {res_* apb_* pclk rst_n presetn scan_*} notch_west {ctx_*} notch_south {lvl_*} \
+  south {cost_*}]
 set layers [dict create west [list $edge_pin_layer $clock_pin_layer] notch_west [list $edge_pin_layer] \
   notch_south [list $floor_pin_layer] south [list $floor_pin_layer]]
+switch $clock_pin_edge {
+  west { dict lappend sides west clk }
+  notch {
+    dict lappend sides notch_west clk
+    dict lappend layers notch_west $clock_pin_layer
+  }
+  default { fail "clock_pin_edge is $clock_pin_edge, not west or notch" }
+}
 set pin_count 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
