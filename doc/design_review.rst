@@ -512,6 +512,64 @@ the testbench files before any change.
        every patch applies as it is.
      - sign-off's faults check in the release run, four of four
 
+Review of the eight-sample derivative
+-------------------------------------
+
+The plan for ``colusa_rc_s8`` was read against the requirements, the whole
+specification, both limits files and release 1.2's records, testbench, flow
+settings and sign-off configuration. The new level's limits were tried on the
+RTL at both sizes before any layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A stage added at S = 8 on the quantizer, table or sums path makes the
+       first cost beats late: the testbench fixes the lock at 53 cycles and the
+       first cost beat at S + 18, and at S = 8 the beats fall exactly on the
+       table bound.
+     - serious
+     - The latencies stay. Timing work uses placement, sizing, duplicated
+       registers and logic moved across stages, and a path that cannot close
+       after three attempts is listed with its figures. None was needed: the
+       RTL at S = 8 is release 1.2's, placed at +24.4 ps.
+     - the testbench at S = 8 in sign-off (16 of 16) and at both sizes in
+       every landing run; ``make check-early-win`` at S = 4 and S = 8
+   * - D2
+     - The insertion aim had no basis on a box 1.23 times larger with about
+       29,000 sinks, where release 1.2's tree already took 326.6 ps.
+     - serious
+     - Insertion budgeted by segment from release 1.2's routed tree, trees
+       tried on the first S = 8 placement, and ``clk`` moved to the notch
+       corner, the edge point nearest the sinks: 385.3 to 357.7 ps at the tree
+       stage, 339.8 ps routed at SS.
+     - ``make report-clock-segments`` (run ``tree-s8-1``); the own clock
+       checks on the routed layout (run ``so-s8-1``)
+   * - D3
+     - The whole sign-off of both levels with all four faults does not fit a
+       session, and a 150,000-cell ASAP7 sign-off has run out of memory here.
+     - serious
+     - The eight-sample run plants the testbench, crossings and clock-wire
+       faults, and the port-budget fault on the shared constraints stays in
+       ``colusa_rc``'s run. The first whole run measured time and memory.
+     - run ``so-s8-1`` (time and peak memory in its record)
+   * - D4
+     - The region plan put units 4 to 7 of the lanes under the level macros
+       and the notch, where no quantizer slice can stand above them.
+     - minor
+     - Two lanes south-west and the third south-east was drawn as regions and
+       missed setup by 270 and 460 ps, because the placer keeps every other
+       cell out of a region. The level is placed without regions. The
+       quantizer reaches the lanes with 109.9 ps to spare at placement.
+     - runs ``place-s8-1``, ``place-s8-r1`` and ``place-s8-r2``; the setup
+       report's quantizer-to-lanes group
+
 Open items of release 1.0
 -------------------------
 

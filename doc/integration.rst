@@ -220,6 +220,44 @@ Views
    * - ``long_life.tcl``
      - the grade script
 
+Eight-sample level
+------------------
+
+``colusa_rc_s8`` is the same block at eight samples a cycle (:doc:`plan`,
+Eight-sample level). Its ports, their edges and layers, its clocks, resets,
+scan chains, macros and views are those above, with these differences. It is
+not released: its layout is the first full pass of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die box
+     - 352.728 x 236.52 um (83,427 um2)
+   * - die polygon
+     - (0, 0), (352.728, 0), (352.728, 120.42), (178.524, 120.42),
+       (178.524, 236.52), (0, 236.52)
+   * - notch
+     - 174.204 x 116.1 um (20,225 um2), left to the entropy coder
+   * - core
+     - box (2.16, 2.16) to (350.568, 234.36)
+   * - ``clk`` pin
+     - on the notch's west edge at (178.404, 125.392) um on M6, the edge
+       point nearest the clock sinks; ``pclk`` stays on the west edge
+   * - clock latency in the slow view
+     - ``clk`` 318 to 354 ps, ``pclk`` 71 to 102 ps over the tables' range of
+       slew at the clock pin
+   * - M9 supply pins
+     - pairs as above, 10 at 4.32 um from x 1.0 um over the residual
+       columns, 19 at 10.8 um from x 50.74 um and 22 at 4.32 um from
+       x 252.856 um over the level columns
+
+The views are built into ``build/colusa_rc_s8/handoff`` by ``make handoff
+DESIGN=colusa_rc_s8``.
+
+.. include:: pins_s8.rst
+
 Not signed off
 --------------
 

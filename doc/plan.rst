@@ -11,9 +11,10 @@ distortion of all three candidates go to mode decision on the cost port, and the
 coded values of the cheapest candidate go to the entropy coder on the level
 port.
 
-The block is one flat level, ``colusa_rc``, in ASAP7 at 1.0 GHz (SS, 0.63 V,
-100 C) with the long-life grade's derates. It holds twelve ``fakeram7_128x64``
-macros. Ports, beat formats and registers are in :doc:`interface`. This document
+The block is one flat level in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with the
+long-life grade's derates, built at two sizes from the same RTL: ``colusa_rc``
+at four samples a cycle and ``colusa_rc_s8`` at eight. Each holds twelve
+``fakeram7_128x64`` macros. Ports, beat formats and registers are in :doc:`interface`. This document
 gives the arithmetic, the schedule, the reset behaviour and the floorplan.
 
 Terms
@@ -35,9 +36,9 @@ Coded value
 
 S
    ``SAMPLES_PER_CYCLE`` in ``rc_pkg``, the number of decision units in each
-   lane and of quantizer slices, 4 or 8. The build uses S = 4, because the
-   first synthesis at S = 8 came to 216,266 cells against the planned 50,000
-   (run ``synth-s8``).
+   lane and of quantizer slices, 4 or 8. It is 4 unless the define
+   ``RC_SAMPLES_PER_CYCLE`` sets it. ``colusa_rc`` is built at S = 4 and
+   ``colusa_rc_s8`` at S = 8 (section Eight-sample level).
 
 Quantizer
 ---------
@@ -652,8 +653,7 @@ release 1.1's RTL, which release 1.2 keeps (run ``recovery-1``).
      - 29,029.1
 
 Each cell that synthesis leaves at the top is counted with the unit that
-drives it. S = 8 is a record for a later derivative, not a target of this
-release.
+drives it. The S = 8 columns are the netlist of ``colusa_rc_s8``.
 
 Parts that compute the same values are the only recovery that changes no
 function. Each sample carries its table half, and every stage that reads the
@@ -923,3 +923,159 @@ capacity beside the stack columns (29 on run ``route-u8``, against none on
 release 1.0's grid). Detailed routing clears them. Release 1.0's grid, with straps on
 M5 (0.12 um at 5.4 um), M6 (0.288 um at 5.4 um) and M7 (0.544 um at 10.8 um)
 below 1.6 um straps on M8 and M9, is still built with ``SUPPLY_GRID=mesh``.
+
+Eight-sample level
+------------------
+
+``colusa_rc_s8`` is ``colusa_rc`` with S = 8: the same top, RTL, testbench,
+clocks, modes, ports, macros, grade and constraints, with the define
+``RC_SAMPLES_PER_CYCLE=8`` in its design description. A 32x32 block takes 128
+cycles, so the level codes 8 samples a cycle, 8 G samples/s at 1.0 GHz against
+the 7.46 G samples/s of 4K60 4:4:4 with five candidates a block. The
+testbench's goals read 128 cycles a block and 8 coded samples a cycle.
+
+The testbench fixes the pipeline's latencies at both sizes: the transpose exit
+to the first cost beat takes S + 18 cycles, the table's lock 53 cycles, the
+sums' tap S + 6 and the lane's word delay 5. At S = 8 the first cost beats of
+a run fall exactly on the table bound, so no stage may be added on these paths.
+Timing at S = 8 uses placement, sizing, duplicated registers and logic moved
+across existing stages only. The RTL at S = 8 needed none of them: it is the
+RTL of release 1.2, and the RTL freeze of ``colusa_rc_s8`` is at commit
+``7e3cabe``, where the define came in. ``colusa_rc``'s synthesized netlist is
+the same byte for byte as release 1.2's (``make check-netlist-kept``).
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The S = 8 columns of the size table give the frozen netlist: 176,050 cells and
+29,029.1 um2 with the macros, the lanes 135,706 cells and 19,047.7 um2 (77% of
+the cells), with 27,152 flops. The outline follows the rules of section
+Floorplan, written by ``scripts/outline.py`` into the level's settings.
+
+.. list-table:: Outline of ``colusa_rc_s8`` at 52% starting utilization
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells, flops at scan size
+     - 26,880.7 um2
+   * - taps
+     - 154.7 um2 (estimated at 0.575% of the L core for the sizing)
+   * - macros
+     - 12 x 361 um2 = 4,334 um2
+   * - core box, snapped to two sites and two rows
+     - 348.408 x 232.2 um, from (2.16, 2.16) to (350.568, 234.36)
+   * - L core as built
+     - 60,675 um2, starting utilization 51.7%
+   * - die
+     - 352.728 x 236.52 um (83,427 um2), margin 2.16 um
+   * - notch corner
+     - (178.524, 120.42)
+   * - each quarter
+     - 174.204 x 116.1 um
+
+The macros keep their places against the west edge and under the notch, and
+the M9 straps keep their rules, with 19 pairs at 10.8 um between the macro
+columns. The ports keep their edges except ``clk``, which enters on the notch's
+west edge at (178.404, 125.392) um, the edge point nearest the clock sinks'
+centroid (section Clock tree of the eight-sample level).
+
+The lanes, about 20,000 um2 after placement, no longer fit the south-west
+quarter's 20,225 um2 of free rows. The plan was two lanes in the south-west
+quarter and the third under the level macros, fed across about 300 um from the
+quantizer's output registers. The placer's regions keep every other cell out of
+a region, and both ways of drawing the plan missed setup by far: -269.8 ps with
+two lanes held south-west, which filled that quarter to 86.4%, and -459.9 ps
+with the third lane, the level writes and the cost output held south-east,
+whose port buffers then stood outside (runs ``place-s8-r1`` and
+``place-s8-r2``). The level is therefore placed without regions, as
+``colusa_rc`` is. The placer keeps the TS lane in the south-west quarter and
+spreads the BDPCM lanes over the north-west and south-east quarters. Setup at
+placement is +24.4 ps at SS, and the quantizer reaches every lane with
+109.9 ps to spare (run ``place-s8-1``).
+
+.. list-table:: Utilization by quarter after placement (run ``place-s8-1``)
+   :header-rows: 1
+
+   * - quarter
+     - free rows
+     - cells and taps
+     - utilization
+     - main units
+   * - north-west
+     - 17,828 um2
+     - 11,108 um2
+     - 62.3%
+     - transpose, quantizer, vertical and horizontal lanes' halves
+   * - south-west
+     - 20,225 um2
+     - 12,974 um2
+     - 64.1%
+     - TS lane, table, parts of both BDPCM lanes
+   * - south-east
+     - 15,404 um2
+     - 9,518 um2
+     - 61.8%
+     - level writes, cost output, parts of all three lanes
+
+Clock tree of the eight-sample level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` has 27,014 sinks at S = 8 against 17,729 at S = 4, on a box 1.23 times
+larger each way. The insertion limit stays at 350 ps and the skew limit at
+80 ps over every register and macro clock pin. The budget comes from release
+1.2's routed tree taken apart by segment (``make report-clock-segments``).
+
+.. list-table:: Insertion by segment at SS, latest sink (ps)
+   :header-rows: 1
+
+   * - tree
+     - entry wire
+     - trunk
+     - gates
+     - leaves
+     - insertion
+   * - release 1.2, routed
+     - 4.5
+     - 296.8
+     - 25.4
+     - 0.0
+     - 326.6
+   * - S = 8, ``clk`` on the west edge, tree stage
+     - 4.8
+     - 328.6
+     - 0.0
+     - 51.9
+     - 385.3
+   * - S = 8, ``clk`` at the notch corner, tree stage
+     - 16.6
+     - 285.5
+     - 0.0
+     - 55.7
+     - 357.7
+
+Each trunk level costs 24 to 38 ps of cell delay and 1 to 14 ps of wire, so the
+number of levels sets the insertion, and the gates and leaves stay as at S = 4.
+From the west edge the far sinks take two more trunk levels. Entering at the
+notch corner, 39 um from the sinks' centroid, the far branches lose a level.
+Larger trunk drivers (a load aim of 30 ps instead of 42 ps) made the tree 6 ps
+later, as at S = 4 (run ``tree-s8-1``). The latest sink is an upper level
+macro, whose clock pin lies 23 um from the nearest row.
+
+On the level's own placement with ``clk`` at the notch corner, the tree stage
+reads 350.0 ps and 31.6 ps of skew on estimates, and the routed tree 339.8 ps
+of insertion and 37.7 ps of skew at SS, 207.2 ps at FF (run ``route-s8-1``).
+
+The tree's cells stay of the first threshold, its trunks on M5 and M6 (0.9% of
+the trunk wire below M5), and its worst clock-path slew is 53.3 ps at SS. The
+ECO stage found no clock load over its aim and split no clock net (run
+``so-s8-1``).
+
+Power and drop of the eight-sample level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the workload at TT the level takes 141.3 mW, 69.9 mW of it in the macros
+(estimate) and 71.4 mW in the logic, 1.7 times ``colusa_rc``'s 41.5 mW on a
+die 1.5 times larger. The same M8 and M9 grid feeds it, and sign-off's drop
+check reads 0.83% on VDD at a residual macro and 0.87% on VSS at a level
+macro, against 2% (run ``so-s8-1``).

@@ -267,6 +267,58 @@ picoseconds.
      - 356 router markers; sign-off DRC clean
      - 106,685 synthesized, 151,816 placed
      - 20,317 (cells)
+   * - ``leakage-2``
+     - ``7e3cabe`` with the stage's change
+     - ``colusa_rc``: release 1.2's ECO database through the leakage stage
+       that keeps the SRAM paths, and finish
+     - +21.3 (SS); into the SRAMs +172.9
+     - 0.0
+     - +11.5 (FF)
+     - not run
+     - not run
+     - 151,816 placed
+     - 20,317 (cells)
+   * - ``place-s8-r1``, ``place-s8-r2``
+     - ``e5b3e19`` with ``REGION_PLAN``
+     - ``colusa_rc_s8``: detailed placement with the lanes held to quarters
+     - -269.8, -459.9
+     - -155.7, -136.3
+     - not run
+     - not run
+     - not run
+     - 176,050 synthesized
+     - 29,029 (synthesis)
+   * - ``tree-s8-1``
+     - ``e5b3e19`` with the tree trials
+     - ``colusa_rc_s8``: tree stage on the first placement, four trees
+     - insertion 385.3 (west edge) and 357.7 (notch corner), tree stage
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 176,050 synthesized
+     - 29,029 (synthesis)
+   * - ``place-s8-1``
+     - ``3e539e3``
+     - ``colusa_rc_s8``: detailed placement, ``clk`` at the notch corner
+     - +24.4; quantizer to lanes +109.9
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 176,050 synthesized
+     - 29,029 (synthesis)
+   * - ``route-s8-1``, ``so-s8-1``
+     - ``3e539e3``
+     - ``colusa_rc_s8``: routed, ECO and leakage stages, fill, GDS, views,
+       whole sign-off
+     - +16.9 (SS); sign-off +14.4
+     - 0.0
+     - +23.4 (SS), +11.5 (FF); sign-off +11.8
+     - 80 tracks on 80 gcell edges, cleared by detailed routing
+     - 358 router markers at the notch's pins; sign-off DRC clean
+     - 176,038 synthesized, 262,349 placed
+     - 34,154 (cells)
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
@@ -292,7 +344,12 @@ lane part and power, and the recovery estimates, run ``recovery-1``),
 :doc:`notch_markers_1` (the router's markers at the notch's pins, run
 ``notch-probe-1``), :doc:`leakage_1` (the leakage stage on release 1.1's
 build, runs ``leakage-1`` and ``so-leak-1``) and :doc:`release_1_2` (the
-release run of release 1.2 and its record run ``so-r12a``).
+release run of release 1.2 and its record run ``so-r12a``), :doc:`leakage_2` (the leakage stage that keeps the
+SRAM paths, run ``leakage-2``), :doc:`checker_probe_1` (OpenROAD's checker on release 1.2's layout, run
+``checker-probe-1``), :doc:`tree_s8_1` (the clock tree trials of ``colusa_rc_s8``, run ``tree-s8-1``),
+:doc:`place_s8_1` (its first placement and the region trials, runs ``place-s8-1``, ``place-s8-r1`` and
+``place-s8-r2``) and :doc:`so_s8_1` (its first full pass and whole sign-off, runs ``route-s8-1`` and
+``so-s8-1``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml

@@ -2,7 +2,7 @@ REPORTS ?= $(BUILD)/reports
 REPORT_DB ?= $(FINAL)/$(TOP).odb
 REPORT_SPEF ?= $(FINAL)/$(TOP).spef
 REPORT_DEF ?= $(FINAL)/$(TOP).def
-PIN_TABLE ?= doc/pins.rst
+PIN_TABLE ?= doc/$(if $(filter colusa_rc,$(DESIGN)),pins,pins_s8).rst
 
 .PHONY: reports report-setup report-clock-wire report-clock-segments report-scan-enable report-router-markers \
   report-checker-markers pin-table
