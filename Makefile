@@ -229,8 +229,10 @@ ci-s8:
 # whole sign-off: every stage to the GDS and views, the command, then the project's own measurements
 .PHONY: signoff
 
+# SIGNOFF_FLAGS=--record writes the level's rows of runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 signoff: layout
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k checks report-setup report-clock-wire report-clock-segments report-scan-enable report-router-markers \
 	  report-checker-markers THREADS=$(THREADS) || status=1; \
 	exit $$status
