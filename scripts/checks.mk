@@ -80,10 +80,15 @@ check-scan-shift:
 check-xreset:
 	python3 scripts/run_xreset.py --work $(CHECKS)/xreset --simulate "$(SIMULATE)"
 
-# every bench run with a check bound into the level buffers, and a check of the rules that the win order proof
-# assumes of the lanes bound into the top, at both accepted settings of S
+# every bench run with checks bound into the level buffers, the residual buffer's park, the table builder and the
+# decision units' stage valids, and a check of the rules that the win order proof assumes of the lanes bound into the
+# top, at both accepted settings of S.
+# No first beat waits in the park in the twelve runs at S = 8, so a run of stalls that parks one (lambda 0) is added
+BOUND_RUNS := +test=stalls +seed=154
+
 check-early-win:
-	python3 scripts/run_early_win.py --work $(CHECKS)/early_win --simulate "$(SIMULATE)" --samples 4 --samples 8
+	python3 scripts/run_early_win.py --work $(CHECKS)/early_win --simulate "$(SIMULATE)" --samples 4 --samples 8 \
+	  --extra-runs "$(BOUND_RUNS)"
 
 # sequential equivalence of a surviving mutant to the design, on the one unit that it changes; undefined
 # values are 0 in both copies, so that the two copies make the same choice
@@ -203,7 +208,23 @@ check-scripts-fail: $(PLACED)
 	@cp -r rtl $(CASES)/win_contract/
 	@patch -s -d $(CASES)/win_contract -p1 --fuzz=0 < tests/cases/lane_sum_align/vertical_sums_ignore_stop.patch
 	$(call expect_failure,win_contract,WIN CONTRACT,python3 scripts/run_early_win.py --rtl-root $(CASES)/win_contract --work $(CASES)/win_contract/work --simulate "$(SIMULATE)" --samples 4 --runs "+test=stalls +seed=3")
-	$(call expect_failure,early_win,early-win check failed,python3 scripts/run_early_win.py --rtl-root $(CASES)/early_win --work $(CASES)/early_win/work --simulate "$(SIMULATE)" --samples 4 --runs "+test=mixed +seed=10")
+	$(call expect_failure,early_win,EARLY WIN,python3 scripts/run_early_win.py --rtl-root $(CASES)/early_win --work $(CASES)/early_win/work --simulate "$(SIMULATE)" --samples 4 --runs "+test=mixed +seed=10")
+	@rm -rf $(CASES)/park && mkdir -p $(CASES)/park
+	@cp -r rtl $(CASES)/park/
+	@patch -s -d $(CASES)/park -p1 --fuzz=0 < tests/mutants/park_lambda_bit.patch
+	$(call expect_failure,park,PARK:,python3 scripts/run_early_win.py --rtl-root $(CASES)/park --work $(CASES)/park/work --simulate "$(SIMULATE)" --samples 8 --runs "$(BOUND_RUNS)")
+	@rm -rf $(CASES)/table_half && mkdir -p $(CASES)/table_half
+	@cp -r rtl $(CASES)/table_half/
+	@patch -s -d $(CASES)/table_half -p1 --fuzz=0 < tests/mutants/table_half_bank1.patch
+	$(call expect_failure,table_half,HALF: the builder still waits,python3 scripts/run_early_win.py --rtl-root $(CASES)/table_half --work $(CASES)/table_half/work --simulate "$(SIMULATE)" --samples 8 --runs "+test=stalls +seed=11")
+	@rm -rf $(CASES)/table_lock && mkdir -p $(CASES)/table_lock
+	@cp -r rtl $(CASES)/table_lock/
+	@patch -s -d $(CASES)/table_lock -p1 --fuzz=0 < tests/cases/table_half/lock_ignored.patch
+	$(call expect_failure,table_lock,HALF: a build of half,python3 scripts/run_early_win.py --rtl-root $(CASES)/table_lock --work $(CASES)/table_lock/work --simulate "$(SIMULATE)" --samples 8 --runs "+test=stalls +seed=11")
+	@rm -rf $(CASES)/stage_valid && mkdir -p $(CASES)/stage_valid
+	@cp -r rtl $(CASES)/stage_valid/
+	@patch -s -d $(CASES)/stage_valid -p1 --fuzz=0 < tests/mutants/stage_valid_reset.patch
+	$(call expect_failure,stage_valid,STAGE:,python3 scripts/run_early_win.py --rtl-root $(CASES)/stage_valid --work $(CASES)/stage_valid/work --simulate "$(SIMULATE)" --samples 8 --runs "+test=workload")
 	$(call expect_failure,lane_order,FAILED: the property fails,$(LANE_PROOF) --samples 8 --parameter LANE=0 --patch tests/cases/lane_order/two_step_blocks.patch --work $(CASES)/lane_order --report $(CASES)/lane_order.rpt)
 	$(call expect_failure,win_order,FAILED: the property fails,$(WIN_PROOF) --replace --patch tests/cases/early_win/started_never_set.patch --work $(CASES)/win_order --report $(CASES)/win_order.rpt)
 	$(call expect_failure,sum_align,FAILED: the property fails,$(ALIGN_PROOF) --replace --patch tests/cases/lane_sum_align/vertical_sums_ignore_stop.patch --work $(CASES)/sum_align --report $(CASES)/sum_align.rpt)

@@ -10,13 +10,17 @@ import sys
 import time
 
 BENCH_FILES = ["models/fakeram7_128x64.sv", "tb/cells/ICGx2_ASAP7_75t_R.sv", "tb/rc_model_pkg.sv", "tb/rc_tb_pkg.sv",
-               "tb/colusa_rc_tb.sv", "tb/rc_early_win_check.sv", "tb/rc_win_contract_check.sv"]
+               "tb/colusa_rc_tb.sv", "tb/rc_early_win_check.sv", "tb/rc_win_contract_check.sv", "tb/rc_park_check.sv",
+               "tb/rc_half_check.sv", "tb/rc_stage_check.sv"]
+# each bound check's last line and the mark of its errors
+COUNTS = ["early wins: ", "win contract: ", "park: ", "table halves: ", "stage valids: "]
+MARKS = ["EARLY WIN", "WIN CONTRACT", "PARK:", "HALF:", "STAGE:"]
 BENCH_TOP = "colusa_rc_tb"
 SETTING = re.compile(r"localparam int SAMPLES_PER_CYCLE = \d+;")
 
 
 def fail(message):
-    print(f"early-win check could not run: {message}")
+    print(f"bound checks could not run: {message}")
     return 1
 
 
@@ -46,6 +50,7 @@ def main():
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--samples", type=int, action="append", required=True, help="SAMPLES_PER_CYCLE, 4 or 8")
     parser.add_argument("--runs", help="plusargs of the runs, ';' between runs (default: every run of design.json)")
+    parser.add_argument("--extra-runs", default="", help="plusargs of runs after those, ';' between runs")
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
 
@@ -58,6 +63,7 @@ def main():
         return fail(f"no file list or runs in {args.design} ({error})")
     if args.runs:
         runs = [run.strip() for run in args.runs.split(";") if run.strip()]
+    runs += [run.strip() for run in args.extra_runs.split(";") if run.strip()]
     missing = [path for path in BENCH_FILES + [os.path.join(args.rtl_root, p) for p in design_files] if not os.path.isfile(path)]
     if missing:
         return fail(f"missing {', '.join(missing)}")
@@ -88,28 +94,30 @@ def main():
             with open(log, "w") as handle:
                 handle.write(result.stdout + result.stderr)
             lines = result.stdout.splitlines()
-            counts = [line for line in lines if line.startswith("early wins: ")]
-            pulses = [line for line in lines if line.startswith("win contract: ")]
             output = (result.stdout + result.stderr).splitlines()
-            early = [line[line.index("EARLY WIN"):] for line in output if "EARLY WIN" in line]
-            broken = [line[line.index("WIN CONTRACT"):] for line in output if "WIN CONTRACT" in line]
-            if early:
-                print(f"early-win check failed: S = {samples}, {run}: {early[0].strip()} ({len(early)} in all, see {log})")
+            counts = [[line for line in lines if line.startswith(prefix)] for prefix in COUNTS]
+            errors = [[line[line.index(mark):] for line in output if mark in line] for mark in MARKS]
+            found = [found for found in errors if found]
+            bench = [line[line.index("BENCH ERROR"):] for line in output if "BENCH ERROR" in line]
+            if found:
+                print(f"bound checks failed: S = {samples}, {run}: {found[0][0].strip()} ({len(found[0])} in all, see {log})")
                 failed = 1
-            elif broken:
-                print(f"early-win check failed: S = {samples}, {run}: {broken[0].strip()} ({len(broken)} in all, see {log})")
+            elif bench:
+                print(f"bound checks failed: S = {samples}, {run}: {bench[0].strip()} ({len(bench)} in all, see {log})")
                 failed = 1
-            elif "BENCH PASS" not in lines or result.returncode != 0 or not counts or not pulses:
+            elif "BENCH PASS" not in lines or result.returncode != 0 or not all(counts):
                 tail = output[-2:]
-                print(f"early-win check could not run: S = {samples}, {run}: exit {result.returncode} without BENCH PASS"
-                      f" and both counts: {' | '.join(tail)}")
+                print(f"bound checks could not run: S = {samples}, {run}: exit {result.returncode} without BENCH PASS"
+                      f" and every count: {' | '.join(tail)}")
                 failed = 1
             else:
-                print(f"S = {samples}, {run}: BENCH PASS, {counts[-1]}, {pulses[-1]}, {seconds:.1f} s")
+                print(f"S = {samples}, {run}: BENCH PASS, {', '.join(count[-1] for count in counts)}, {seconds:.1f} s")
     if failed:
         return 1
-    print(f"early-win check passed: no winner lacked its first word, and the lanes kept the win order proof's rules,"
-          f" at S = {', '.join(map(str, args.samples))}")
+    print(f"bound checks passed: no winner lacked its first word, the lanes kept the win order proof's rules, every"
+          f" beat left the park as taken, every build started as its half became free, and every decision stage was valid"
+          f" only for a sample that reached it, at S ="
+          f" {', '.join(map(str, args.samples))}")
     return 0
 
 
