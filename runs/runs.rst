@@ -349,7 +349,8 @@ SRAM paths, run ``leakage-2``), :doc:`checker_probe_1` (OpenROAD's checker on re
 ``checker-probe-1``), :doc:`tree_s8_1` (the clock tree trials of ``colusa_rc_s8``, run ``tree-s8-1``),
 :doc:`place_s8_1` (its first placement and the region trials, runs ``place-s8-1``, ``place-s8-r1`` and
 ``place-s8-r2``) and :doc:`so_s8_1` (its first full pass and whole sign-off, runs ``route-s8-1`` and
-``so-s8-1``).
+``so-s8-1``) and :doc:`mutants_s8_1` (the mutants that survive at S = 8 and their
+tests, run ``mut-s8-1``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
