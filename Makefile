@@ -10,10 +10,11 @@ SYNTH_VT ?= $(FLOW_VT)
 SYNTH_EFFORT ?= medium
 EQUIVALENCE_BUDGET_S ?= 1800
 PACKAGES := rtl/rc_pkg.sv $(filter-out rtl/rc_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
-RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null), \
+RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null), \
   $(PACKAGES) $(filter-out $(PACKAGES) rtl/$(TOP).sv,$(sort $(wildcard rtl/rc_*.sv))) rtl/$(TOP).sv)
-# the level's defines as NAME=VALUE words, from its design description
-RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in json.load(open("$(DESIGN_FILE)")).get("defines", {}).items()))')
+# the level's defines as NAME=VALUE words, from its design description; set here and not taken from the
+# environment, since a make called for one level may call make for the other
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in json.load(open("$(DESIGN_FILE)")).get("defines", {}).items()))')
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SUPPLY_GRID ?= upper
 
