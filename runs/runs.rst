@@ -319,6 +319,17 @@ picoseconds.
      - 358 router markers at the notch's pins; sign-off DRC clean
      - 176,038 synthesized, 262,349 placed
      - 34,154 (cells)
+   * - ``so-s8-2``
+     - ``9a4fd64``, clean clone, empty build folder; sign-off at ``5041db1``
+     - ``colusa_rc_s8``: every stage, whole sign-off with its three faults and
+       ``--record``, own checks and reports
+     - +16.9 (SS); sign-off +14.4
+     - 0.0
+     - sign-off +11.8
+     - 80 tracks on 80 gcell edges, cleared by detailed routing
+     - 358 router markers at the notch's pins; sign-off DRC clean
+     - 176,038 synthesized, 262,349 placed
+     - 34,154 (cells)
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
@@ -350,10 +361,13 @@ SRAM paths, run ``leakage-2``), :doc:`checker_probe_1` (OpenROAD's checker on re
 :doc:`place_s8_1` (its first placement and the region trials, runs ``place-s8-1``, ``place-s8-r1`` and
 ``place-s8-r2``) and :doc:`so_s8_1` (its first full pass and whole sign-off, runs ``route-s8-1`` and
 ``so-s8-1``) and :doc:`mutants_s8_1` (the mutants that survive at S = 8 and their
-tests, run ``mut-s8-1``).
+tests, run ``mut-s8-1``) and :doc:`so_s8_2` (the whole sign-off of ``colusa_rc_s8``
+from a clean clone, which wrote its record, run ``so-s8-2``).
 
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
---record`` wrote it from the whole sign-off run of release 1.2's layout at
-commit ``c973b4c`` (run ``so-r12a``), and the record check of later runs
-compares against it.
+--record`` wrote its ``colusa_rc`` rows from the whole sign-off run of release
+1.2's layout at commit ``c973b4c`` (run ``so-r12a``), and ``make signoff
+DESIGN=colusa_rc_s8 SIGNOFF_FLAGS=--record`` its ``colusa_rc_s8`` rows at
+commit ``5041db1`` (run ``so-s8-2``). The record check of later runs compares
+against it.
