@@ -550,7 +550,7 @@ RTL at both sizes before any layout.
        corner, the edge point nearest the sinks: 385.3 to 357.7 ps at the tree
        stage, 339.8 ps routed at SS.
      - ``make report-clock-segments`` (run ``tree-s8-1``); the own clock
-       checks on the routed layout (run ``so-s8-1``)
+       checks on the routed layout (runs ``so-s8-1`` and ``so-s8-2``)
    * - D3
      - The whole sign-off of both levels with all four faults does not fit a
        session, and a 150,000-cell ASAP7 sign-off has run out of memory here.
@@ -558,7 +558,8 @@ RTL at both sizes before any layout.
      - The eight-sample run plants the testbench, crossings and clock-wire
        faults, and the port-budget fault on the shared constraints stays in
        ``colusa_rc``'s run. The first whole run measured time and memory.
-     - run ``so-s8-1`` (time and peak memory in its record)
+     - runs ``so-s8-1`` and ``so-s8-2`` (time and peak memory in their
+       records: 91 and 99 minutes at 6 threads, 33.1 and 35.4 GB)
    * - D4
      - The region plan put units 4 to 7 of the lanes under the level macros
        and the notch, where no quantizer slice can stand above them.
