@@ -59,6 +59,17 @@ module colusa_rc (
     .reset     (preset)
   );
 
+  // the registers' reset as clk sees it, so that no word from the pclk side
+  // is taken before that side has been reset
+  logic preset_in_clk;
+
+  rc_reset_sync u_rst_sync_pclk_in_clk (
+    .clk       (clk),
+    .reset_n   (presetn),
+    .scan_mode (scan_mode),
+    .reset     (preset_in_clk)
+  );
+
   // registers
   rc_pkg::config_t cfg;
   logic            cfg_valid;
@@ -69,6 +80,7 @@ module colusa_rc (
     .preset     (preset),
     .clk        (clk),
     .reset      (reset),
+    .preset_in_clk (preset_in_clk),
     .apb_sel    (apb_sel),
     .apb_enable (apb_enable),
     .apb_write  (apb_write),

@@ -3,6 +3,7 @@ module rc_regs (
   input  logic            preset,
   input  logic            clk,
   input  logic            reset,
+  input  logic            preset_in_clk,
   input  logic            apb_sel,
   input  logic            apb_enable,
   input  logic            apb_write,
@@ -90,6 +91,7 @@ module rc_regs (
     .source_settled (),
     .target_clk     (clk),
     .target_reset   (reset),
+    .target_hold    (preset_in_clk),
     .target_clear   (1'b0),
     .target_word    (cfg),
     .target_valid   (cfg_valid)
@@ -125,6 +127,7 @@ module rc_regs (
     .source_settled (count_settled),
     .target_clk     (pclk),
     .target_reset   (preset),
+    .target_hold    (1'b0),
     .target_clear   (clk_in_reset),
     .target_word    (block_count_seen),
     .target_valid   ()

@@ -11,6 +11,7 @@ module rc_regs_handshake #(
   output logic             source_settled,
   input  logic             target_clk,
   input  logic             target_reset,
+  input  logic             target_hold,
   input  logic             target_clear,
   output logic [WIDTH-1:0] target_word,
   output logic             target_valid
@@ -95,11 +96,16 @@ module rc_regs_handshake #(
     .sync_out (request_seen)
   );
 
+  // While the source is held in reset the target keeps its word and takes no
+  // other. The source's state is unknown until its reset, and a request cut
+  // short by it is dropped.
   always_ff @(posedge target_clk) begin
     if (target_reset) begin
       acknowledge <= 1'b0;
       target_valid <= 1'b0;
       target_word <= RESET_VALUE;
+    end else if (target_hold) begin
+      acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_seen;
       if (target_clear) begin

@@ -89,14 +89,19 @@ module rc_res_buf (
   assign in_taken = in_valid & in_ready;
 
   // park for beats that arrive before their bank is free
-  logic [1:0] park_count;
-  beat_t      park [2];
-  logic       park_clk;
+  // a parked beat keeps the configuration of the cycle in which it was taken,
+  // since the word may change while the beat waits for its bank
+  logic [1:0]      park_count;
+  beat_t           park [2];
+  rc_pkg::config_t park_config [2];
+  logic            park_clk;
 
-  logic  candidate_valid;
-  beat_t candidate;
+  logic            candidate_valid;
+  beat_t           candidate;
+  rc_pkg::config_t candidate_config;
   assign candidate_valid = (park_count != 2'd0) | in_taken;
   assign candidate = (park_count != 2'd0) ? park[0] : in_beat;
+  assign candidate_config = (park_count != 2'd0) ? park_config[0] : cfg;
 
   // fill state
   logic       fill_active;
@@ -117,6 +122,7 @@ module rc_res_buf (
   logic load_park1;
   beat_t park0_next;
   beat_t park1_next;
+  rc_pkg::config_t park0_config_next;
   logic [1:0] park_count_next;
 
   always_comb begin
@@ -124,6 +130,7 @@ module rc_res_buf (
     load_park1 = 1'b0;
     park0_next = in_beat;
     park1_next = in_beat;
+    park0_config_next = cfg;
     park_count_next = park_count;
     case (park_count)
       2'd0: begin
@@ -138,6 +145,7 @@ module rc_res_buf (
       default: begin
         load_park0 = pop;
         park0_next = park[1];
+        park0_config_next = park_config[1];
         park_count_next = pop ? 2'd1 : 2'd2;
       end
     endcase
@@ -154,12 +162,16 @@ module rc_res_buf (
     if (reset) begin
       park[0] <= '0;
       park[1] <= '0;
+      park_config[0] <= '0;
+      park_config[1] <= '0;
     end else begin
       if (load_park0) begin
         park[0] <= park0_next;
+        park_config[0] <= park0_config_next;
       end
       if (load_park1) begin
         park[1] <= park1_next;
+        park_config[1] <= cfg;
       end
     end
   end
@@ -243,7 +255,7 @@ module rc_res_buf (
       if (reset) begin
         meta <= '0;
       end else begin
-        meta <= apply_config(candidate.hdr, cfg);
+        meta <= apply_config(candidate.hdr, candidate_config);
       end
     end
 

@@ -118,12 +118,11 @@ module rc_table #(
     end
   end
 
-  // ready falls for a cycle after each word with index 13. The index is only
-  // known once the word is registered, so ready is low after every cycle in
-  // which it was high. That also leaves at most one word in flight when a set
-  // closes.
+  // ready is low for the cycle after each word taken. The index is known only
+  // once the word is registered, so this leaves at most one word in flight when
+  // a set closes. ctx_valid reaches this gate ahead of a register.
   logic ready_next;
-  assign ready_next = (state == WAIT_SET) & ~set_taken & ~pending[prep_bank] & ~ctx_ready;
+  assign ready_next = (state == WAIT_SET) & ~set_taken & ~pending[prep_bank] & ~(ctx_valid & ctx_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
