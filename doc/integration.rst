@@ -318,7 +318,13 @@ Resets
 may be asserted asynchronously, alone or with the other, and must be held low
 for at least four rising edges of its own clock with that clock running. The
 reset takes effect at the fourth rising edge after the input falls, and every
-output is known from that edge on (:doc:`plan`, Reset).
+output is known from that edge on (:doc:`plan`, Resets).
+
+At power-up the two resets must overlap: ``presetn`` must fall at least one
+``clk`` period before ``rst_n`` rises, and ``rst_n`` at least five ``clk``
+periods before ``presetn`` rises. Driving both from one power-on reset meets
+this. Without the overlap the block may take a configuration word or a block
+count from the other domain's power-up state.
 
 Test
 ----

@@ -4,7 +4,10 @@ Colusa-RC interface
 This is what the block shows at its ports and registers. The arithmetic behind
 the values is in :doc:`plan`. All ports except the APB group and ``pclk``
 belong to ``clk``. A valid/ready port transfers on a rising edge where both are
-high. Every output comes from a register.
+high, and a sender may take back an offer that has not been taken. A figure of
+N cycles after an event counts rising edges of ``clk``: an output that changes
+N cycles after a transfer at edge E changes at edge E + N. Every output comes
+from a register.
 
 Ports
 -----
@@ -256,7 +259,8 @@ vertical, and before the block's first level beat.
      - 0
 
 A disabled lane reports ``Dsum = 0`` and ``Rsum = 0``. Between beats
-``cost_data`` holds the last beat.
+``cost_data`` holds the last beat, and it clears at the edge where ``rst_n``
+takes effect.
 
 Registers
 ---------
@@ -309,10 +313,23 @@ is ignored and completes with ``apb_slverr``.
      - 0
 
 Unused bits read 0, and ``apb_rdata`` is 0 on writes. An address that is not a
-multiple of 4 is unmapped. BLOCK_COUNT is sent from ``clk`` as a whole word. It is never ahead of the
-cost port, and it includes a block within 5 ``pclk`` cycles of the block's last
-cost beat when the count last changed at least 15 ``pclk`` cycles earlier. Reading it while
-the ``clk`` domain is in reset completes with ``apb_slverr`` and reads 0.
+multiple of 4 is unmapped. Every write to LANE_CTRL, QP_OVERRIDE or
+LAMBDA_OVERRIDE sends the word again, also one that leaves it unchanged. STATUS
+bit 0 reads 1 within 10 ``pclk`` cycles after the last such write.
+
+STATUS bit 1 reaches ``pclk`` through a synchronizer, so it follows the ``clk``
+domain up to 4 ``pclk`` cycles late, and it reads 0 from ``presetn`` until
+then. A BLOCK_COUNT read completes with ``apb_slverr`` and reads 0 exactly when
+bit 1 reads 1.
+
+BLOCK_COUNT is sent from ``clk`` as a whole word. It is never ahead of the cost
+port, and it includes a block within 5 ``pclk`` cycles of the block's last cost
+beat when the count last changed at least 15 ``pclk`` cycles before that beat.
+This holds at the ``func`` clocks. With a ``pclk`` period of 1 to 15 ``clk``
+periods, the 5 ``pclk`` cycles count from 10 ``clk`` cycles after the beat.
+``presetn`` does not clear the count. A read in the first 4 ``pclk`` cycles
+after ``presetn`` ends may read 0, and later reads give the count since
+``rst_n``.
 
 Where requests meet
 -------------------
@@ -324,7 +341,7 @@ Where requests meet
      - outcome
    * - APB write while a block runs
      - The block keeps the configuration that was in force in ``clk`` when
-       its first beat was taken.
+       its first beat was taken, also while that beat waits for a free bank.
        The new word is used from the first block whose first beat comes after
        it has arrived in ``clk``.
    * - Several writes before the word arrives
@@ -344,6 +361,5 @@ Where requests meet
      - No port transfers until ``res_ready`` or ``ctx_ready`` rises, and
        ``res_ready`` rises only after the configuration has arrived.
    * - First cycle after ``presetn`` ends
-     - ``apb_ready`` is low in the first access phase that starts before the
-       reset has ended in ``pclk``; an access whose setup phase follows the
-       reset's end completes normally.
+     - An access phase that the reset held is completed: ``apb_ready`` rises
+       1 ``pclk`` cycle after the reset ends.

@@ -232,7 +232,7 @@ sixteen bits are reduced to four one stage before the decision. The decision
 itself is a register, a four-to-one select by the two newest choices and the
 wire to the next unit.
 
-A stripe starts no earlier than S cycles after the previous one, so that the
+Within a block, a stripe starts no earlier than S cycles after the previous one, so that the
 last line of a stripe is decided before the next stripe needs it. In a block of
 more than one stripe every stripe is at least 2S long, so stripes follow each
 other without a gap, and blocks follow each other without a gap too. For S - 1
@@ -289,7 +289,7 @@ The builder takes blocks one at a time and in block order. It takes a block in
 the later of two cycles: the one in which the table of the block ahead is
 ready, and the second cycle after the block's first beat is taken. A first beat
 that waits behind a held last read of its bank moves the second one later, but
-never past the cycle in which the third beat from it is taken, nor past the
+never past the cycle in which the third residual beat taken after it, of whichever block, is taken, nor past the
 first cost beat of the second whole block ahead of it since ``rst_n``. That
 block filled the same bank, because a block cut short leaves its bank to the
 next one, and its last read of the bank comes before its last samples leave the
@@ -303,14 +303,19 @@ the times below hold exactly. Otherwise the build starts in the cycle after the
 half becomes free, if that is later.
 
 The pipeline can stop only in a cycle in which two blocks have sent their first
-cost beat and the earlier of them has not yet sent its last level beat, because
-a stop waits for the drain of the previous-but-one winner. Every other cycle is
+cost beat and the earlier of them has not yet sent its last level beat, or sent
+it in the cycle before, because a stop waits for the drain of the
+previous-but-one winner. Every other cycle is
 called steady. A block's first cost beat comes exactly S + 18 cycles without a
 stop after the cycle in which its last samples leave the transpose stage. The
 half that a build writes was last read by the last block ahead of the previous
 build's block, so it is free once 35 - S steady cycles have passed after that
-block's first cost beat (31 at S = 4, 27 at S = 8). A partial block that is
-dropped reads no half and counts as no block here or below.
+block's first cost beat (31 at S = 4, 27 at S = 8). The 35 - S cycles count
+from the edge at which mode decision takes the first cost beat, one edge after
+the beat appears. A partial block reads no half. If the builder took it and it
+was not waiting for its set when it was cut short, it counts below as the block
+ahead of the next block: its table is built if the rows call for one, and the
+next block is taken and compared with it. Otherwise it counts as no block.
 
 .. list-table:: Table ready, in ``clk`` cycles
    :header-rows: 1
@@ -356,7 +361,15 @@ discarded until one with index 0 arrives, and a word with index 0 always starts
 a new set, even inside a set. Reserved bits are ignored. A set is taken when its fifteen
 words carry indices 0 to 14 in order, with ``ctx_last`` on the last one only,
 and the tag of the waiting block. A set that breaks any of these rules is
-discarded whole, and the builder waits for the next word with index 0. After a
+discarded whole, and the builder waits for the next word with index 0.
+
+A set taken before its block is cut short still replaces the states. When a
+block that waits for its set is cut short, ``ctx_ready`` falls at the latest 3
+cycles after the first beat that cut it, and words taken until then count for
+the cut block. The entropy coder sends the set of every block that asks for
+one, also of a block that is cut short. Words that no waiting block takes are
+discarded by their tag, and a waiting block that carries the cut block's tag
+takes them as its set. After a
 reset of ``clk`` the entropy coder must resend every set that the reset cut,
 because the block that asked for it is dropped with the reset and its set will
 not be taken.
@@ -389,6 +402,15 @@ then lost in the reset. Every output of the domain is known from that edge on.
 
 Each reset must be held for at least four rising edges of its own clock, with
 that clock running. The resets may be asserted alone or together, in any order.
+At power-up the registers of both domains hold random values until their reset
+takes effect, so there the resets must overlap: ``presetn`` must fall at least
+one ``clk`` period before ``rst_n`` rises, and ``rst_n`` at least five ``clk``
+periods before ``presetn`` rises. Asserting both together meets this. The
+``clk`` side then sees the registers in reset before it leaves its own, and the
+``pclk`` side sees the ``clk`` domain in reset before it leaves its own, so no
+word of either side's power-up state is taken. With both banks empty,
+``res_ready`` rises within 8 ``pclk`` cycles after the later of the two resets
+ends.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -400,17 +422,19 @@ that clock running. The resets may be asserted alone or together, in any order.
        the partial block and any block not yet fully sent on the level port
        are dropped, with no cost or level beats. The tables return to
        equiprobable states, and the block count to 0. After the reset,
-       ``res_ready`` stays low until the configuration word from the registers
-       has arrived, so no block is coded with a default configuration. If
-       the ``pclk`` domain is in reset then (from the edge at which
-       ``presetn`` takes effect), the core waits for that reset to end and
-       for the word that follows it. A word that the registers sent before
-       ``presetn`` took effect can still arrive and be used.
+       ``res_ready`` stays low until a configuration word from the registers
+       has arrived, so no block is coded with a default configuration. A
+       word in flight when the reset takes effect is taken once it ends, and
+       otherwise the registers send their word again.
    * - ``presetn``
      - The registers return to their reset values, and ``apb_ready`` stays low
        during the reset. The core keeps its last configuration and goes on
-       coding. After the reset the registers send their reset values to the
-       core, which uses them from the next block's first beat after they arrive.
+       coding. The ``clk`` side sees ``presetn`` through a reset synchronizer
+       of its own and takes no word from the fourth ``clk`` edge after
+       ``presetn`` falls to the fourth after it rises, so a word in flight
+       then is dropped. After the reset the registers send their reset values
+       to the core, which uses them from the next block's first beat after
+       they arrive.
 
 A status read (block count) while the ``clk`` domain is in reset completes with
 ``apb_slverr`` and reads 0, so no APB transfer waits on the other domain. The
@@ -450,6 +474,10 @@ reset, so the synchronous reset reaches every register behind it. Valid and
 handshake registers are not gated. In ``scan_mode`` the resets come straight
 from ``rst_n`` and ``presetn``. There are eight scan chains, seven on ``clk``
 and one on ``pclk``.
+
+``pclk`` may stop, or change its period within 1 to 15 ``clk`` periods, while
+no APB access is in progress. The BLOCK_COUNT figure does not hold for a block
+whose last cost beat comes within 20 ``pclk`` cycles of such a change.
 
 The clock tree meets the 60 ps clock limit when it is built, so that no later
 stage has to split a clock net. The tree builder's slew aim holds at the
@@ -531,7 +559,9 @@ Timing budgets
 
 Port delays count from the mean clock arrival at the registers. Every output
 comes from a register, and every input goes to a register before any logic,
-except ``lvl_ready``, which goes to a skid buffer.
+except ``lvl_ready``, which goes to a skid buffer, and ``ctx_valid``, which
+passes one gate to the ``ctx_ready`` register so that ready falls for the
+cycle after a take.
 
 In the ``shift`` mode both clocks run at 10 ns. The functional ports face the
 encoder's neighbouring blocks, whose registers shift on the same clocks over
