@@ -263,8 +263,8 @@ early and late derates, so their spread is not skew that the top can balance
 away.
 
 Every Liberty already carries the grade: its delay tables are the timer's
-figures with the long-life derates at its own corner. A top that sources the
-grade script must exempt the block's arcs from it, with ``set_timing_derate
+figures with the long-life derates at its own corner. A top that sources
+``long_life.tcl`` must exempt the block's arcs from it, with ``set_timing_derate
 -cell_delay -late 1.0`` and ``-early 1.0`` on ``[get_lib_cells
 */colusa_rc]``, or the derates count twice.
 
@@ -424,9 +424,9 @@ Views
 ``build/colusa_rc/handoff``, and ``make handoff DESIGN=colusa_rc_s8`` into
 ``build/colusa_rc_s8/handoff``. Each removes any other file from its folder.
 Nothing of it is committed. The timing views and the parasitics are given for
-each corner that sign-off times, named by the corner's role. Release 1.3 is the
-first release handed off with the whole set. Release 1.2 was handed off without
-the DEF and the typical view, and with one SPEF file.
+each corner that sign-off times, named by the corner's role. Sets of releases
+before 1.4 lack ``long_life_routing.tcl``, and those of release 1.2 also the
+DEF, the typical view and the SPEF of each corner.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +462,16 @@ the DEF and the typical view, and with one SPEF file.
        ``colusa_rc_fast.lib``
      - timing views at each corner with the grade's derates
    * - ``long_life.tcl``
-     - the grade script
+     - the grade's derates and transition limits
+   * - ``long_life_routing.tcl``
+     - the grade's clock routing layers
+
+The grade (:doc:`plan`, Grade) is handed over as the block's own two scripts,
+unchanged. The first one holds constraints and the second a setting of the
+router, which every layout stage of the block sources. A top that applies the
+grade must therefore source ``long_life.tcl`` with its constraints and
+``long_life_routing.tcl`` in each of its layout stages, or nothing holds its
+clock nets into the block to the grade's layers.
 
 Each timing view is written in a session that reads its own corner's
 libraries alone, because with several corners read the timing model takes the
@@ -483,9 +492,13 @@ same content.
    * - ``make check-views``
      - a file of the set is missing, empty or not of its kind (by its header),
        the folder holds any other file, two timing views have the same voltage
-       and temperature, the extraction rules hold more than one RC model, or
-       the SPEF files of the corners differ. It reads the folder as it stands
-       and builds nothing.
+       and temperature, the extraction rules hold more than one RC model, the
+       SPEF files of the corners differ, or the grade scripts lack one of the
+       grade's rules. The check reads both scripts and asks for late derates
+       above 1 and early derates below 1 on cells and nets, a transition limit
+       on the design and one on clock paths, and clock routing layers M5-M6.
+       A script with a command that the check does not read fails too. It
+       reads the folder as it stands and builds nothing.
    * - ``make check-abstract``
      - a shape of the abstract lies in the notch or outside the die box, a
        notch pin is covered, a pin differs from the DEF, ``clk`` is off its
@@ -496,7 +509,8 @@ same content.
 
 ``make handoff`` itself runs the set check, and the abstract check without the
 pin table. Each check is seen to fail on its bad inputs in ``make check-
-scripts-fail``. On both release runs' sets all three checks passed.
+scripts-fail``, the set check also on a set whose grade is ``long_life.tcl``
+alone. On both release runs' sets all three checks passed.
 
 Not signed off
 --------------

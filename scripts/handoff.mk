@@ -4,15 +4,17 @@ HANDOFF_REPORTS := $(BUILD)/checks
 HANDOFF_MODES := func shift
 # sign-off's corners SS, TT and FF, by role
 HANDOFF_CORNERS := slow typical fast
+# the grade's timing rules go to the timer and its clock layers to the router, so it is handed over as both scripts
+HANDOFF_GRADE := long_life.tcl long_life_routing.tcl
 MODEL_SDC := $(HANDOFF_WORK)/$(TOP)_model.sdc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .def .v $(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_CORNERS:%=_%.lib) \
-  $(HANDOFF_CORNERS:%=_%.spef)) $(HANDOFF)/long_life.tcl
+  $(HANDOFF_CORNERS:%=_%.spef)) $(addprefix $(HANDOFF)/,$(HANDOFF_GRADE))
 
 # the level file's clk edge (settings' default west), and the flow's extraction rules
 CLOCK_PIN_EDGE := $(or $(shell awk '$$1 == "set" && $$2 == "clock_pin_edge" {print $$3}' flow/levels/$(DESIGN).tcl),west)
 EXTRACTION_RULES := $(subst $$platform,$(PLATFORM_DIR),$(shell awk '$$1 == "set" && $$2 == "extraction_rules" {print $$3}' flow/settings.tcl))
 CHECK_VIEWS = python3 scripts/check_handoff.py $(1) --top $(TOP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
-  --rules $(or $(3),$(EXTRACTION_RULES)) --report $(2)
+  --rules $(or $(3),$(EXTRACTION_RULES)) --grade $(HANDOFF_GRADE) --report $(2)
 
 .PHONY: handoff check-handoff check-views check-abstract check-liberty check-handoff-fail check-liberty-fail
 
@@ -45,7 +47,7 @@ $(HANDOFF)/$(TOP)_%.spef: $(FINAL)/$(TOP).def
 	@mkdir -p $(@D)
 	cp $(FINAL)/$(TOP).spef $@
 
-$(HANDOFF)/long_life.tcl: grade/long_life.tcl
+$(addprefix $(HANDOFF)/,$(HANDOFF_GRADE)): $(HANDOFF)/%: grade/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -108,10 +110,34 @@ define handoff_cases
 	$(call expect_failure,views_extra,not in the set: $(TOP).spef,$(call CHECK_VIEWS,$(VIEWS_CASE)/set,$(CASES)/views_extra.rpt))
 	$(call expect_failure,views_spef,not one RC corner,$(call CHECK_VIEWS,$(VIEWS_CASE)/set,$(CASES)/views_spef.rpt))
 	$(call expect_failure,views_rules,extraction models,$(call CHECK_VIEWS,$(VIEWS_CASE)/set,$(CASES)/views_rules.rpt,$(VIEWS_CASE)/two_models.rules))
+	$(grade_cases)
 	@rm -rf $(CASES)/liberty && mkdir -p $(CASES)/liberty && cp $(LIBERTY_SMALL)/case.sdc $(CASES)/liberty/
 	@DEF_FILE=$(CLOCK_CASE)/clock_case.def CASE_DIR=$(CASES)/liberty $(LAYOUT) $(LIBERTY_SMALL)/case_db.tcl > $(CASES)/liberty/case_db.log 2>&1 \
 	  || { tail -n 20 $(CASES)/liberty/case_db.log; exit 1; }
 	$(foreach corner,$(HANDOFF_CORNERS),$(call liberty_small_cases,$(corner)))
+endef
+
+# a set that is whole but for its grade; the GDS is written here, as the cases hold text alone. The set with
+# the whole grade must pass, so that each case below fails on the grade and nothing else
+GRADE_CASE := $(CASES)/views_grade
+define grade_cases
+	@rm -rf $(GRADE_CASE) && mkdir -p $(GRADE_CASE) && cp $(VIEWS_CASE)/whole/* $(GRADE_CASE)/
+	@printf '\000\006\000\002' > $(GRADE_CASE)/$(TOP).gds
+	@cp grade/long_life.tcl grade/long_life_routing.tcl $(GRADE_CASE)/
+	@$(call CHECK_VIEWS,$(GRADE_CASE),$(CASES)/views_grade_whole.rpt) > $(CASES)/views_grade_whole.log 2>&1 \
+	  || { echo "views_grade_whole: failed on the whole grade"; cat $(CASES)/views_grade_whole.log; exit 1; }
+	@echo "views_grade_whole: $$(tail -n 1 $(CASES)/views_grade_whole.log)"
+	@rm $(GRADE_CASE)/long_life_routing.tcl
+	$(call expect_failure,views_grade_routing,the grade sets no clock routing layers,$(call CHECK_VIEWS,$(GRADE_CASE),$(CASES)/views_grade_routing.rpt))
+	@sed 's/M5-M6/M3-M4/' grade/long_life_routing.tcl > $(GRADE_CASE)/long_life_routing.tcl
+	$(call expect_failure,views_grade_layers,clock routing layers M3-M4,$(call CHECK_VIEWS,$(GRADE_CASE),$(CASES)/views_grade_layers.rpt))
+	@cp grade/long_life_routing.tcl $(GRADE_CASE)/
+	@grep -v -- '-net_delay' grade/long_life.tcl > $(GRADE_CASE)/long_life.tcl
+	$(call expect_failure,views_grade_derate,the grade sets no late net derate,$(call CHECK_VIEWS,$(GRADE_CASE),$(CASES)/views_grade_derate.rpt))
+	@grep -v -- '-clock_path' grade/long_life.tcl > $(GRADE_CASE)/long_life.tcl
+	$(call expect_failure,views_grade_transition,the grade sets no maximum transition on the clock paths,$(call CHECK_VIEWS,$(GRADE_CASE),$(CASES)/views_grade_transition.rpt))
+	@{ cat grade/long_life.tcl; echo 'set_timing_derate -late -cell_delay 1.113 [get_cells u_*]'; } > $(GRADE_CASE)/long_life.tcl
+	$(call expect_failure,views_grade_unread,could not run: long_life.tcl not read,$(call CHECK_VIEWS,$(GRADE_CASE),$(CASES)/views_grade_unread.rpt))
 endef
 
 # a view written from constraints without derates, against the timer with the grade and with a grade that

@@ -1,0 +1,3 @@
+DESIGN colusa_rc ;
+UNITS DISTANCE MICRONS 1000 ;
+END DESIGN

@@ -1,0 +1,4 @@
+MACRO colusa_rc
+  CLASS BLOCK ;
+END colusa_rc
+END LIBRARY

@@ -1,0 +1,3 @@
+module colusa_rc (clk);
+  input clk;
+endmodule
