@@ -103,7 +103,14 @@ model = ["models/fakeram7_128x64.sv"]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each synchronized on both edges in its own domain"
+reason = "asynchronous reset pins, each synchronized on both edges in every domain that reads it (presetn in pclk and in clk)"
+
+# scan mode's reset bypass takes presetn, which the tester drives on pclk, straight to the clk side's configuration hold
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["shift"]
+reason = "reset bypass in scan mode: presetn holds the configuration crossing's clk side as it resets the pclk registers; the tester keeps both resets steady while it shifts and captures, and the shift constraints bound every path between the clocks to one shift period"
 
 # configuration word into clk, block count into pclk
 [[crossing]]
