@@ -139,14 +139,25 @@ if {$missed eq ""} {
     set clock_loads [slow_clock_loads $eco_clock_slew]
   }
   set_case_analysis 0 [get_ports scan_mode]
+  set setup_margin_split $routed_setup_margin
   if {[dict size $clock_loads]} {
+    # the repair after a split runs on estimates, which read setup better than the extraction; their
+    # difference on the layout before the split is added to the repair's margin
+    estimate_parasitics -global_routing
+    set extracted [tcl::mathfunc::min {*}[lmap corner [sta::corners] {dict get $before_figures "setup [$corner name]"}]]
+    set setup_margin_split [expr {$routed_setup_margin + max(0.0, [worst_slack -max] - $extracted)}]
     split_clock_nets $clock_loads $eco_clock_slew eco_clock
     estimate_parasitics -global_routing
   }
   if {[dict get $before_figures slew] + [dict get $before_figures capacitance] + [dict get $before_figures fanout] > 0} {
     repair_electrical
   }
-  if {[worst_slack -max] < 0} {
+  # a split clock net delays the loads behind it by a buffer, so setup is repaired after a split even where
+  # the estimate still reads positive
+  if {[dict size $clock_loads] && [worst_slack -max] < $setup_margin_split} {
+    puts [format "eco: setup %.1f ps on estimates after the split, repaired to %.1f ps" [worst_slack -max] $setup_margin_split]
+    repair_timing -setup -setup_margin $setup_margin_split
+  } elseif {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $routed_setup_margin
   }
   if {[worst_slack -min] < 0} {

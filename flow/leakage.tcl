@@ -327,20 +327,46 @@ proc low_endpoints {} {
   return $found
 }
 
-# moved cells that load a net of the path without lying on it
+# moved cells that load a net of the path without lying on it, and moved cells on the nets of the path
+# cells' other inputs: the timer carries the worst slew of any input to a cell's output, so a slower side
+# input slows the path too
 proc side_loads {path} {
   set on_path {}
+  set path_cells {}
   set nets {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    lappend on_path [get_full_name [get_cells -quiet -of_objects $pin]]
+    set cell [get_cells -quiet -of_objects $pin]
+    lappend on_path [get_full_name $cell]
+    lappend path_cells $cell
     lappend nets {*}[get_nets -quiet -of_objects $pin]
+  }
+  set side_nets {}
+  foreach cell $path_cells {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && $net ni $nets} {
+        lappend side_nets $net
+      }
+    }
   }
   set moved [moved_cells]
   set loads {}
   foreach net $nets {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
+      set name [layout_name $cell]
+      if {[get_full_name $cell] ni $on_path && $name in $moved} {
+        lappend loads $name
+      }
+    }
+  }
+  foreach net $side_nets {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
       set name [layout_name $cell]
       if {[get_full_name $cell] ni $on_path && $name in $moved} {
         lappend loads $name
@@ -517,6 +543,10 @@ for {set round 1} {$round <= 5} {incr round} {
   }
 }
 
+# a cell taken back for a limit loads its driver again and can slow a path near the floor, so the setup
+# rules are settled once more over every moved cell
+set late_undone [settle {}]
+
 # the same checks on the result: any miss stops the stage
 set after [measure]
 set failures {}
@@ -604,7 +634,7 @@ dict for {reason count} $left {
 lappend lines ""
 lappend lines "band (least slack)  swapped  taken back  moved in all"
 lappend lines {*}$band_lines
-lappend lines "taken back for hold $hold_undone, for slew, capacitance and fanout $limit_undone"
+lappend lines "taken back for hold $hold_undone, for slew, capacitance and fanout $limit_undone, for setup after those $late_undone"
 lappend lines "routed nets [dict size $wires_before], wires unchanged: [expr {$wires_after eq $wires_before ? "yes" : "no"}]"
 lappend lines "run time [expr {[clock seconds] - $started}] s"
 if {[llength $failures]} {
