@@ -67,15 +67,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random,parked +seed=1",
+      "+test=random,setwait +seed=2",
       "+test=stalls +seed=3",
       "+test=stalls +seed=11",
       "+test=lambda +seed=4",
       "+test=registers +seed=5",
       "+test=resets +seed=6",
       "+test=minreset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=minreset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=powerup +seed=8 +verilator+rand+reset+2 +verilator+seed+25",
       "+test=contexts +seed=9",
       "+test=mixed +seed=10"
     ],

@@ -80,7 +80,7 @@ check-scan-shift:
 	@cat $(CHECKS)/scan_shift.rpt
 
 check-xreset:
-	python3 scripts/run_xreset.py --work $(CHECKS)/xreset --simulate "$(SIMULATE)"
+	python3 scripts/run_xreset.py --design $(DESIGN_FILE) --work $(CHECKS)/xreset --simulate "$(SIMULATE)"
 
 # every bench run with checks bound into the level buffers, the residual buffer's park, the table builder and the
 # decision units' stage valids, and a check of the rules that the win order proof assumes of the lanes bound into the

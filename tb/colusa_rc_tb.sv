@@ -147,6 +147,13 @@ module colusa_rc_tb;
   int clk_resets;
   bit clk_waits_for_pclk;
 
+  // presetn as the clk side sees it, and whether a word that the registers held can have reached the core
+  int presetn_clk_low_edges;
+  int presetn_clk_high_edges;
+  bit clk_sees_presetn;
+  bit regs_reset_ended;
+  bit core_word_held;
+
   // pclk domain reset tracking
   int pclk_low_edges;
   int pclk_high_edges;
@@ -281,11 +288,11 @@ module colusa_rc_tb;
       fail($sformatf("port active while rst_n reset is in effect: res_ready %b ctx_ready %b lvl_valid %b cost_valid %b",
                      res_ready, ctx_ready, lvl_valid, cost_valid));
     end
-    if (clk_waits_for_pclk && !pclk_in_reset) begin
+    if (clk_waits_for_pclk && !pclk_in_reset && !clk_sees_presetn) begin
       clk_waits_for_pclk = 1'b0;
     end
     if (clk_waits_for_pclk && res_ready === 1'b1) begin
-      fail("res_ready rose after rst_n while the registers, in reset when rst_n ended, were still in reset");
+      fail("res_ready rose after rst_n, which ended in a presetn reset, before the registers' word after that reset");
       clk_waits_for_pclk = 1'b0;
     end
   endfunction
@@ -306,6 +313,10 @@ module colusa_rc_tb;
       end
       if (!cfg_settled) begin
         fail("bench: a block started while the configuration was changing");
+      end
+      if (!core_word_held) begin
+        fail($sformatf("block tag %02x coded with a configuration word that no register held since presetn",
+                       res_hdr[39:32]));
       end
       in_block = new();
       in_block.width = size_from_code(res_hdr[1:0]);
@@ -911,7 +922,36 @@ module colusa_rc_tb;
     end
   endfunction
 
+  // The core may use a word from the end of rst_n only once the registers have held it after
+  // their own reset, as the clk side sees that reset, and a presetn alone keeps its last word.
+  function automatic void track_presetn_in_clk();
+    if (presetn !== 1'b1) begin
+      presetn_clk_high_edges = 0;
+      presetn_clk_low_edges++;
+      if (presetn_clk_low_edges == 4) begin
+        clk_sees_presetn = 1'b1;
+      end
+    end else begin
+      presetn_clk_low_edges = 0;
+      if (clk_sees_presetn) begin
+        presetn_clk_high_edges++;
+        if (presetn_clk_high_edges == 4) begin
+          clk_sees_presetn = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void track_core_word();
+    if (clk_in_reset) begin
+      core_word_held = 1'b0;
+    end else if (regs_reset_ended && !pclk_in_reset && !clk_sees_presetn) begin
+      core_word_held = 1'b1;
+    end
+  endfunction
+
   function automatic void track_clk_reset();
+    track_presetn_in_clk();
     if (rst_n !== 1'b1) begin
       clk_high_edges = 0;
       clk_low_edges++;
@@ -927,10 +967,11 @@ module colusa_rc_tb;
         clk_high_edges++;
         if (clk_high_edges == 4) begin
           clk_in_reset = 1'b0;
-          clk_waits_for_pclk = pclk_in_reset;
+          clk_waits_for_pclk = pclk_in_reset || clk_sees_presetn;
         end
       end
     end
+    track_core_word();
   endfunction
 
   function automatic int item_beats(rc_res_item item);
@@ -1038,6 +1079,32 @@ module colusa_rc_tb;
     lvl_ready <= (lvl_stall_left == 0);
   endfunction
 
+  // ctx_ready held while a block waits for its set
+  bit ctx_ready_before = 1'b0;
+  bit ctx_taken_before = 1'b0;
+  longint ctx_cut_cycle = -100;
+  int ctx_ready_drops = 0;
+
+  // Runs ahead of the other monitors, so the wait list is still the one of the cycle before.
+  // A first beat that cuts the waiting block short may drop ctx_ready at any of the three edges
+  // after the one that took it, so until 4 samples later.
+  function automatic void check_ctx_ready_steady();
+    if (ctx_ready_before && ctx_ready !== 1'b1 && !ctx_taken_before && ctx_wait_tags.size() > 0 && !clk_in_reset
+        && cycle - ctx_cut_cycle > 4) begin
+      ctx_ready_drops++;
+      if (ctx_ready_drops <= 4) begin
+        fail($sformatf("ctx_ready fell while the block tag %02x waits for its set and no word was taken",
+                       ctx_wait_tags[0]));
+      end
+    end
+    if (res_valid === 1'b1 && res_ready === 1'b1 && res_first === 1'b1 && in_active && in_block.new_ctx
+        && ctx_wait_tags.size() == 1 && ctx_wait_tags[0] == in_block.tag) begin
+      ctx_cut_cycle = cycle;
+    end
+    ctx_ready_before = ctx_ready === 1'b1;
+    ctx_taken_before = ctx_valid === 1'b1 && ctx_ready === 1'b1;
+  endfunction
+
   bit trace_ports;
 
   always @(posedge clk) begin
@@ -1048,6 +1115,7 @@ module colusa_rc_tb;
     end
     if (clk_checked) begin
       check_clk_outputs();
+      check_ctx_ready_steady();
       observe_residual();
       observe_contexts();
       advance_model();
@@ -1093,6 +1161,7 @@ module colusa_rc_tb;
         pclk_high_edges++;
         if (pclk_high_edges == 4) begin
           pclk_in_reset = 1'b0;
+          regs_reset_ended = 1'b1;
         end
       end
     end
@@ -1507,6 +1576,49 @@ module colusa_rc_tb;
     cfg_regs = CONFIG_DEFAULT;
     cfg_settled = 1'b1;
     wait_config_arrival();
+  endtask
+
+  // Both resets fall together a few cycles after power-up, each held for its minimum, with a
+  // 4x4 block shown from the edge at which rst_n takes effect. The block must wait for the
+  // registers' reset values, whatever state the pclk domain powered up in.
+  task automatic power_up_together();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    res_valid = 1'b0;
+    res_first = 1'b0;
+    res_data = '0;
+    res_hdr = '0;
+    ctx_valid = 1'b0;
+    ctx_data = '0;
+    ctx_last = 1'b0;
+    lvl_ready = 1'b1;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = '0;
+    apb_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    drive_rng = new(seed * 31 + 7);
+    apb_rng = new(seed * 17 + 3);
+    drivers_on = 1'b1;
+    cfg_core = CONFIG_DEFAULT;
+    cfg_regs = CONFIG_DEFAULT;
+    cfg_settled = 1'b1;
+    wait_clk(3);
+    #(0.3 * period_ns);
+    fork
+      pulse_rst_n(4);
+      pulse_presetn(4);
+      begin
+        wait_clk(3);
+        #(0.3 * period_ns);
+        queue_block(make_block(4, 4, 36, lambda_for_qp(36), 1'b0, STYLE_SCREEN));
+      end
+    join
+    wait_clk_reset_end();
+    wait_pclk_reset_end();
   endtask
 
   // model checks against worked cases
@@ -2306,6 +2418,18 @@ module colusa_rc_tb;
     check_block_count();
   endtask
 
+  // the first block, then the minimum-reset sequence
+  task automatic test_powerup();
+    wait_drained();
+    if (blocks_leveled != 1) begin
+      fail($sformatf("powerup: %0d blocks coded where one was sent", blocks_leveled));
+    end
+    wait_config_arrival();
+    check_registers_hold(CONFIG_DEFAULT);
+    check_block_count();
+    test_minreset();
+  endtask
+
   task automatic test_contexts();
     rc_context_set set;
     rc_context_set wrong;
@@ -2418,6 +2542,127 @@ module colusa_rc_tb;
     check_block_count();
   endtask
 
+  // The level port stops, and the last block's first beat is taken while both banks still hold
+  // blocks, so it waits at the residual input. The configuration changes while it waits. The
+  // block must be coded with the word in force when its first beat was taken, and the block
+  // queued behind it with the new one.
+  task automatic test_parked();
+    rc_config_t old_config;
+    rc_config_t new_config;
+    int widths [$];
+    int heights [$];
+    int parked_id;
+
+    res_gap_percent = 0;
+    lvl_stall_percent = 0;
+    old_config = CONFIG_DEFAULT;
+    old_config.lane_en = 3'b001;
+    old_config.qp_override = 1'b1;
+    old_config.qp = 6'd20;
+    set_config(old_config);
+
+    // sizes that leave the last first beat waiting, by level
+    if (S == 8) begin
+      widths = '{8, 8, 16, 8, 4, 16};
+      heights = '{4, 8, 16, 4, 4, 8};
+    end else begin
+      widths = '{4, 8, 8, 32, 16};
+      heights = '{8, 8, 16, 4, 4};
+    end
+    lvl_stall_left = 1000000;
+    wait_clk(2);
+    foreach (widths[i]) begin
+      queue_block(make_block(widths[i], heights[i], 20, 600, 1'b0, STYLE_SCREEN));
+    end
+    parked_id = last_item.id;
+    wait_item_started();
+    wait_clk(600);
+    check_parked(parked_id, "before the registers were written");
+
+    new_config = CONFIG_DEFAULT;
+    new_config.lane_en = 3'b110;
+    new_config.forced = 2'd2;
+    new_config.qp_override = 1'b1;
+    new_config.qp = 6'd45;
+    new_config.lambda_override = 1'b1;
+    new_config.lambda = 20'd90000;
+    set_config(new_config);
+    check_parked(parked_id, "once the new word had arrived");
+    queue_block(make_block(8, 8, 20, 600, 1'b0, STYLE_SCREEN));
+    lvl_stall_left = 0;
+    wait_drained();
+    set_config(CONFIG_DEFAULT);
+  endtask
+
+  // only the first beat of the item was taken, and res_ready stays low
+  function automatic void check_parked(int id, string when);
+    if (!(res_busy && res_item.id == id && res_beat == 1) || res_ready !== 1'b0 || lvl_valid !== 1'b1) begin
+      fail($sformatf("bench: the last block's first beat was not waiting %s (%s taken, res_ready %b, lvl_valid %b)", when,
+                     res_busy && res_item.id == id ? $sformatf("%0d of its beats", res_beat) : "all of its beats",
+                     res_ready, lvl_valid));
+    end
+  endfunction
+
+  // One block asks for a set, and no other traffic runs. The coder keeps ctx_valid low and offers
+  // the set only once ctx_ready has stayed high for a number of cycles.
+  task automatic test_set_wait();
+    localparam int STEADY_CYCLES = 12;
+    rc_block block;
+    rc_context_set set;
+    int steady;
+    int waited;
+
+    res_gap_percent = 0;
+    ctx_gap_percent = 0;
+    lvl_stall_percent = 0;
+    block = make_block(4, 4, 30, lambda_for_qp(30), 1'b1, STYLE_SCREEN);
+    set = random_context_set(rng, SET_SKEWED);
+    queue_block_only(block);
+    steady = 0;
+    waited = 0;
+    while (steady < STEADY_CYCLES && waited < 400) begin
+      @(posedge clk);
+      waited++;
+      steady = (ctx_ready === 1'b1) ? steady + 1 : 0;
+    end
+    if (steady < STEADY_CYCLES) begin
+      fail($sformatf("setwait: ctx_ready was never high for %0d cycles in a row while the block waited", STEADY_CYCLES));
+    end
+    queue_context_words(block.tag, set);
+    wait_drained();
+  endtask
+
+  // a run may chain tests (+test=registers,parked): the first starts from power-up, and each
+  // later one once the test before it has drained
+  string later_tests [$];
+
+  function automatic void split_test_names();
+    string names;
+    int start;
+    names = test_name;
+    start = 0;
+    later_tests.delete();
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        later_tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test_name = later_tests.pop_front();
+  endfunction
+
+  task automatic run_later_tests();
+    foreach (later_tests[i]) begin
+      wait_drained();
+      $display("test %s follows", later_tests[i]);
+      case (later_tests[i])
+        "parked": test_parked();
+        "setwait": test_set_wait();
+        default: fail($sformatf("test %s can't follow another", later_tests[i]));
+      endcase
+    end
+  endtask
+
   task automatic test_mixed();
     int first;
     int pairs;
@@ -2483,6 +2728,11 @@ module colusa_rc_tb;
     clk_checked = 1'b0;
     clk_resets = 0;
     clk_waits_for_pclk = 1'b0;
+    presetn_clk_low_edges = 0;
+    presetn_clk_high_edges = 0;
+    clk_sees_presetn = 1'b0;
+    regs_reset_ended = 1'b0;
+    core_word_held = 1'b0;
     ctx_after_index13 = 1'b0;
     clk_was_in_reset = 1'b0;
     count_watch = 1'b0;
@@ -2508,6 +2758,7 @@ module colusa_rc_tb;
     trace_ports = $test$plusargs("trace_ports");
     trace_tables = $test$plusargs("trace_tables");
     $display("test %s, seed %0d, S = %0d", test_name, seed, S);
+    split_test_names();
 
     limit_ns = 200000.0;
     fork
@@ -2520,20 +2771,28 @@ module colusa_rc_tb;
     join_none
 
     model_self_test();
-    power_up(test_name == "minreset");
+    if (test_name == "powerup") begin
+      power_up_together();
+    end else begin
+      power_up(test_name == "minreset");
+    end
     case (test_name)
       "workload": test_workload();
       "random": test_random();
+      "parked": test_parked();
+      "setwait": test_set_wait();
       "stalls": test_stalls();
       "lambda": test_lambda();
       "registers": test_registers();
       "resets": test_resets();
       "minreset": test_minreset();
+      "powerup": test_powerup();
       "contexts": test_contexts();
       "mixed": test_mixed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
+    run_later_tests();
     finish_table_costs();
 
     $display("%0d blocks coded, %0d clk cycles, %0d set waits and %0d first cost beats held to the table bound, %0d without one",

@@ -41,6 +41,7 @@ module colusa_rc_xreset_tb;
 
   int errors = 0;
   int hold_cycles = 4;
+  string sequence_name = "held";
 
   always #0.5 clk = ~clk;
   always #5.3 pclk = ~pclk;
@@ -94,22 +95,143 @@ module colusa_rc_xreset_tb;
     return count;
   endfunction
 
+  function automatic int unknown_clk_controls();
+    int count = 0;
+    if ($isunknown(res_ready)) count++;
+    if ($isunknown(ctx_ready)) count++;
+    if ($isunknown(lvl_valid)) count++;
+    if ($isunknown(lvl_first)) count++;
+    if ($isunknown(cost_valid)) count++;
+    if ($isunknown(scan_out[6:0])) count++;
+    return count;
+  endfunction
+
+  function automatic int unknown_pclk_controls();
+    int count = 0;
+    if ($isunknown(apb_ready)) count++;
+    if ($isunknown(apb_slverr)) count++;
+    if ($isunknown(scan_out[7])) count++;
+    return count;
+  endfunction
+
+  function automatic void report_unknown(input string phase, input int unknown);
+    $display("XRESET FAIL %s: %0d control outputs unknown at %t", phase, unknown, $time);
+    $display("  res_ready=%b ctx_ready=%b lvl_valid=%b lvl_first=%b cost_valid=%b apb_ready=%b apb_slverr=%b scan_out=%b",
+             res_ready, ctx_ready, lvl_valid, lvl_first, cost_valid, apb_ready, apb_slverr, scan_out);
+    errors++;
+  endfunction
+
   task automatic check_known(input string phase);
     int unknown;
     unknown = unknown_controls();
     if (unknown != 0) begin
-      $display("XRESET FAIL %s: %0d control outputs unknown at %t", phase, unknown, $time);
-      $display("  res_ready=%b ctx_ready=%b lvl_valid=%b lvl_first=%b cost_valid=%b apb_ready=%b apb_slverr=%b scan_out=%b",
-               res_ready, ctx_ready, lvl_valid, lvl_first, cost_valid, apb_ready, apb_slverr, scan_out);
-      errors++;
+      report_unknown(phase, unknown);
     end
+  endtask
+
+  // A 4x4 block at QP 36 in two beats, shown from the edge at which rst_n takes effect until
+  // both beats are taken. Its tag is 1 and lambda 2335.
+  localparam logic [40:0] BLOCK_HEADER = {1'b0, 8'd1, 20'd2335, 6'd36, 2'd0, 2'd0, 2'd0};
+
+  task automatic offer_block();
+    int beat = 0;
+    bit ready_seen;
+    res_valid = 1'b1;
+    res_first = 1'b1;
+    res_hdr = BLOCK_HEADER;
+    res_data = {8{11'h3F6}};
+    for (int cycle = 0; cycle < 400 && beat < 2; cycle++) begin
+      @(negedge clk);
+      ready_seen = res_ready === 1'b1;
+      @(posedge clk);
+      if (ready_seen) begin
+        beat++;
+        #0.1;
+        res_first = 1'b0;
+        res_hdr = '0;
+        res_data = {8{11'h00A}};
+      end
+    end
+    res_valid = 1'b0;
+    res_data = '0;
+  endtask
+
+  // Both resets fall together a few cycles after power-up and each is held for its minimum, so
+  // rst_n ends while the pclk domain is still waiting for presetn to take effect. Each domain's
+  // outputs are checked from the edge at which its own reset takes effect.
+  task automatic run_together();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (3) @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        #0.1;
+        {ctx_valid, ctx_last} = '0;
+        ctx_data = '0;
+        lvl_ready = 1'b1;
+        fork
+          offer_block();
+          begin
+            #0.2;
+            rst_n = 1'b1;
+          end
+        join
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        fork
+          begin
+            #3.0;
+            presetn = 1'b1;
+            repeat (3) @(posedge pclk);
+            @(negedge pclk);
+            {apb_sel, apb_enable, apb_write} = '0;
+            apb_addr = '0;
+            apb_wdata = '0;
+          end
+          for (int cycle = 0; cycle < 400; cycle++) begin
+            @(negedge clk);
+            if (unknown_pclk_controls() != 0) begin
+              report_unknown("together, pclk domain after presetn took effect", unknown_pclk_controls());
+            end
+          end
+        join
+      end
+      begin
+        repeat (4) @(posedge clk);
+        for (int cycle = 0; cycle < 460; cycle++) begin
+          @(negedge clk);
+          if (unknown_clk_controls() != 0) begin
+            report_unknown("together, clk domain after rst_n took effect", unknown_clk_controls());
+          end
+        end
+      end
+    join
   endtask
 
   initial begin
     if ($value$plusargs("hold=%d", hold_cycles)) begin
       $display("reset held for %0d cycles of each clock", hold_cycles);
     end
+    void'($value$plusargs("sequence=%s", sequence_name));
+    $display("reset sequence %s", sequence_name);
+    if (sequence_name == "held") begin
+      run_held();
+    end else if (sequence_name == "together") begin
+      run_together();
+    end else begin
+      $display("XRESET FAIL unknown sequence %s", sequence_name);
+      errors++;
+    end
+    finish_run();
+  end
 
+  // both resets from power-up, released together
+  task automatic run_held();
     // minimum length in each domain, clocks running
     repeat (hold_cycles) @(posedge pclk);
     @(negedge clk);
@@ -142,7 +264,9 @@ module colusa_rc_xreset_tb;
         end
       end
     join
+  endtask
 
+  task automatic finish_run();
     if (errors == 0) begin
       $display("XRESET PASS");
     end else begin
@@ -150,6 +274,6 @@ module colusa_rc_xreset_tb;
       $error("unknown control outputs after reset");
     end
     $finish;
-  end
+  endtask
 
 endmodule
