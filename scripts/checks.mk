@@ -1,4 +1,5 @@
 SIMULATE ?= sh tools/simulate.sh
+ELABORATE ?= sh tools/elaborate.sh
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MODES := func shift
@@ -80,7 +81,7 @@ check-scan-shift:
 	@cat $(CHECKS)/scan_shift.rpt
 
 check-xreset:
-	python3 scripts/run_xreset.py --design $(DESIGN_FILE) --work $(CHECKS)/xreset --simulate "$(SIMULATE)"
+	python3 scripts/run_xreset.py --design $(DESIGN_FILE) --work $(CHECKS)/xreset --simulate "$(SIMULATE)" --elaborate "$(ELABORATE)"
 
 # every bench run with checks bound into the level buffers, the residual buffer's park, the table builder and the
 # decision units' stage valids, and a check of the rules that the win order proof assumes of the lanes bound into the
@@ -176,10 +177,10 @@ check-scripts-fail: $(PLACED)
 	$(call expect_failure,scan_shift,scan shift check failed: chain 3,python3 scripts/check_scan_shift.py tests/cases/scan_shift/scan_case_gate_off.v --top scan_case --work $(CASES)/scan_shift --report $(CASES)/scan_shift.rpt --simulate "$(SIMULATE)" --cells $(CELL_MODELS) --macro-model models/fakeram7_128x64.sv)
 	@cp -r rtl $(CASES)/xreset/
 	@patch -s -d $(CASES)/xreset -p1 --fuzz=0 < tests/cases/xreset/lvl_valid_without_reset.patch
-	$(call expect_failure,xreset,XRESET FAIL,python3 scripts/run_xreset.py --rtl-root $(CASES)/xreset --work $(CASES)/xreset/work --simulate "$(SIMULATE)")
+	$(call expect_failure,xreset,XRESET FAIL,python3 scripts/run_xreset.py --rtl-root $(CASES)/xreset --work $(CASES)/xreset/work --simulate "$(SIMULATE)" --elaborate "$(ELABORATE)")
 	@cp -r rtl $(CASES)/xreset_apb/
 	@patch -s -d $(CASES)/xreset_apb -p1 --fuzz=0 < tests/cases/xreset/apb_ready_without_reset.patch
-	$(call expect_failure,xreset_apb,XRESET FAIL,python3 scripts/run_xreset.py --rtl-root $(CASES)/xreset_apb --work $(CASES)/xreset_apb/work --simulate "$(SIMULATE)")
+	$(call expect_failure,xreset_apb,XRESET FAIL,python3 scripts/run_xreset.py --rtl-root $(CASES)/xreset_apb --work $(CASES)/xreset_apb/work --simulate "$(SIMULATE)" --elaborate "$(ELABORATE)")
 	@rm -rf $(CASES)/table_bound && mkdir -p $(CASES)/table_bound
 	@cp -r rtl $(CASES)/table_bound/
 	@patch -s -d $(CASES)/table_bound -p1 --fuzz=0 < tests/cases/table_bound/table_wait_late.patch

@@ -15,35 +15,25 @@ BLACKBOXES = ["ICGx2_ASAP7_75t_R", "fakeram7_128x64"]
 SEQUENCES = ["held", "together"]
 
 # An if on an unknown condition takes its else branch in RTL simulation, so an unknown request can
-# leave a register known. The design is therefore also run as elaborated into multiplexers and
-# flip-flops, where an unknown select gives an unknown result, as in the netlist.
-ELABORATE_SCRIPT = """read_slang --top {top} {defines} {blackboxes} {files}
-hierarchy -top {top}
-proc
-bwmuxmap
-opt_clean
-write_verilog -noattr -selected {output}
-"""
-
-
-def elaborate(top, rtl_files, defines, folder, timeout):
+# leave a register known. The design is therefore also run as elaborated with tests that pass an
+# unknown on as gates do, as in the netlist.
+def elaborate(args, top, rtl_files, defines, folder):
     os.makedirs(folder, exist_ok=True)
-    output = os.path.join(folder, f"{top}.v")
-    script = os.path.join(folder, "elaborate.ys")
-    with open(script, "w") as handle:
-        handle.write(ELABORATE_SCRIPT.format(
-            top=top, output=output,
-            defines=" ".join(f"-D {name}={value}" for name, value in defines.items()),
-            blackboxes=" ".join(f"--blackboxed-module {name}" for name in BLACKBOXES),
-            files=" ".join(os.path.abspath(path) for path in rtl_files + BENCH_FILES[:2])))
+    output = os.path.join(folder, f"{top}.sv")
+    file_list = os.path.join(folder, "files.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join([f"-D{name}={value}" for name, value in defines.items()]
+                               + [os.path.abspath(path) for path in rtl_files + BENCH_FILES[:2]]) + "\n")
     log = os.path.join(folder, "elaborate.log")
+    command = shlex.split(args.elaborate) + [top, output, file_list] + BLACKBOXES
     try:
-        result = subprocess.run(["yosys", "-q", "-l", log, "-s", script], capture_output=True, text=True,
-                                timeout=timeout)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        return None, f"the elaboration ran past {timeout} s"
+        return None, f"the elaboration ran past {args.timeout} s"
     except OSError as error:
-        return None, f"yosys did not start ({error})"
+        return None, f"the elaboration did not start ({error})"
+    with open(log, "w") as handle:
+        handle.write(result.stdout + result.stderr)
     if result.returncode != 0 or not os.path.isfile(output):
         tail = (result.stdout + result.stderr).strip().splitlines()[-2:]
         return None, f"the elaboration failed (exit {result.returncode}, see {log}): {' | '.join(tail)}"
@@ -83,6 +73,7 @@ def main():
     parser.add_argument("--rtl-root", default=".", help="folder that holds the design's rtl/ files")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True)
+    parser.add_argument("--elaborate", required=True, help="command that writes the design elaborated with tests that pass an unknown on")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -100,7 +91,7 @@ def main():
         print(f"four-state reset check could not run: missing {', '.join(missing)}")
         return 1
 
-    elaborated, error = elaborate(top, rtl_files, defines, os.path.join(args.work, "elaborated"), args.timeout)
+    elaborated, error = elaborate(args, top, rtl_files, defines, os.path.join(args.work, "elaborated"))
     if error:
         print(f"four-state reset check could not run: {error}")
         return 1
