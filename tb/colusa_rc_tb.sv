@@ -152,6 +152,7 @@ module colusa_rc_tb;
   int presetn_clk_high_edges;
   bit clk_sees_presetn;
   bit regs_reset_ended;
+  realtime regs_reset_end_ns;
   bit core_word_held;
 
   // pclk domain reset tracking
@@ -1162,6 +1163,7 @@ module colusa_rc_tb;
         if (pclk_high_edges == 4) begin
           pclk_in_reset = 1'b0;
           regs_reset_ended = 1'b1;
+          regs_reset_end_ns = $realtime;
         end
       end
     end
@@ -2418,8 +2420,15 @@ module colusa_rc_tb;
     check_block_count();
   endtask
 
-  // the first block, then the minimum-reset sequence
+  // the first block, taken within 8 pclk cycles after presetn, the later reset, ends; then the
+  // minimum-reset sequence
   task automatic test_powerup();
+    while (res_ready !== 1'b1 && $realtime < regs_reset_end_ns + 80.0 + period_ns) begin
+      @(posedge clk);
+    end
+    if (res_ready !== 1'b1) begin
+      fail("powerup: res_ready still low 8 pclk cycles after the resets ended");
+    end
     wait_drained();
     if (blocks_leveled != 1) begin
       fail($sformatf("powerup: %0d blocks coded where one was sent", blocks_leveled));
@@ -2732,6 +2741,7 @@ module colusa_rc_tb;
     presetn_clk_high_edges = 0;
     clk_sees_presetn = 1'b0;
     regs_reset_ended = 1'b0;
+    regs_reset_end_ns = 0.0;
     core_word_held = 1'b0;
     ctx_after_index13 = 1'b0;
     clk_was_in_reset = 1'b0;
