@@ -484,9 +484,14 @@ stage has to split a clock net. The tree builder's slew aim holds at the
 leaves, and its trunks under the clock gates routed up to 9 ps slower than
 their placement estimates. Each trunk driver is therefore sized up until its
 loads read 42 ps on those estimates, 12 ps under the 54 ps at which the
-routed layout's repair would act. A trunk that a port drives has no cell to
-size, so it is first given a clock buffer of its own at the port, which is
-then sized like the others. A trunk is not split at the tree stage, because a
+ECO stage sizes a driver up again on the routed layout. The ECO stage splits a
+clock net only where its loads stay over the 60 ps limit at the largest size,
+because a split puts a buffer's delay on its branch. A trunk that a port
+drives has no cell to
+size, so the clock buffer at its end is moved toward the port, a tenth of the
+distance at a time, until its input reads the aim. Only where that fails is
+the trunk given a clock buffer of its own at the port, sized like the others,
+because such a buffer adds a level to every arrival of the clock. A trunk is not split at the tree stage, because a
 split adds a level to its branch and skew to the tree.
 
 Grade

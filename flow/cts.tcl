@@ -57,7 +57,8 @@ estimate_parasitics -placement
 read_constraints
 
 # the builder's slew aim binds its leaves alone, so trunk drivers are sized up until their loads read the
-# load aim, or to the sharpest size. A trunk that a port drives gets a buffer of its own at the port first.
+# load aim, or to the sharpest size. A trunk that a port drives has its load moved toward the port first, or
+# where that does not mend it, a buffer of its own at the port.
 # Nets are not split here, since a split adds a level and skew
 proc slow_trunk_loads {aim} {
   dict filter [slow_clock_loads $aim] script {name pins} {
@@ -69,6 +70,12 @@ set report [open $out/clock_loads.rpt w]
 set loads [slow_trunk_loads $clock_load_aim]
 puts $report "trunk loads over $clock_load_aim ps after the tree: [llength [concat {*}[dict values $loads]]] on [dict size $loads] nets"
 set port_nets [dict keys [dict filter $loads script {name pins} {expr {[[$block findNet $name] getFirstOutput] eq "NULL"}}]]
+set moved_ports [lmap name $port_nets {expr {[move_clock_port_load [$block findNet $name] $clock_load_aim] ? $name : [continue]}}]
+if {[llength $moved_ports]} {
+  puts $report "load moved toward the port: [join $moved_ports {, }]"
+  set port_nets [lmap name $port_nets {expr {$name in $moved_ports ? [continue] : $name}}]
+  set loads [slow_trunk_loads $clock_load_aim]
+}
 upsize_clock_drivers $loads $clock_load_aim 1
 if {[llength $port_nets]} {
   puts $report "given a buffer at the port: [join $port_nets {, }]"

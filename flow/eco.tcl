@@ -101,7 +101,8 @@ proc cell_states {block} {
   return $states
 }
 
-# the ECO mends clock loads over 90% of the limit
+# the ECO sizes up the drivers of clock loads over 90% of the limit, and splits a net only where its loads
+# stay over the limit itself
 set eco_clock_slew [expr {0.9 * $clock_slew_limit}]
 
 # before
@@ -134,9 +135,10 @@ if {$missed eq ""} {
   unset_case_analysis [get_ports scan_mode]
   set clock_loads {}
   if {"clock loads" in $missed} {
-    # routed after the resize, the loads came 1 to 5 ps slower than this estimate, so the size aims 5 ps lower
+    # routed after the resize, the loads came 1 to 5 ps slower than this estimate, so the size aims 5 ps lower.
+    # A split puts a buffer's delay on its branch, so only loads that no size brings under the limit are split
     upsize_clock_drivers [slow_clock_loads $eco_clock_slew] [expr {$eco_clock_slew - 5}]
-    set clock_loads [slow_clock_loads $eco_clock_slew]
+    set clock_loads [slow_clock_loads $clock_slew_limit]
   }
   set_case_analysis 0 [get_ports scan_mode]
   set setup_margin_split $routed_setup_margin

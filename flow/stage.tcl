@@ -222,6 +222,42 @@ proc buffer_clock_port {net} {
   return $inst
 }
 
+# a port has no size to change, so where a port drives one clock buffer, that buffer is moved toward the
+# port until its input reads the aim; a buffer at the port would add a level to every arrival of the clock
+proc move_clock_port_load {net aim} {
+  set block [ord::get_db_block]
+  set port [lindex [$net getBTerms] 0]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {$port eq "" || [llength $loads] != 1} {
+    return 0
+  }
+  set iterm [lindex $loads 0]
+  set inst [$iterm getInst]
+  set box [$port getBBox]
+  lassign [$inst getLocation] x y
+  set unit [$block getDbUnitsPerMicron]
+  for {set step 1} {$step < 10} {incr step} {
+    set part [expr {$step / 10.0}]
+    $inst setLocation [expr {round($x + $part * ([$box xCenter] - $x))}] [expr {round($y + $part * ([$box yCenter] - $y))}]
+    estimate_parasitics -placement
+    set worst [worst_load_slew [list $iterm]]
+    if {$worst <= $aim} {
+      lassign [$inst getLocation] moved_x moved_y
+      puts [format "clock loads: %s load %s moved %.1f um toward its port, at %.1f ps" [$net getName] [$inst getName] \
+        [expr {hypot($moved_x - $x, $moved_y - $y) / $unit}] $worst]
+      return 1
+    }
+  }
+  $inst setLocation $x $y
+  estimate_parasitics -placement
+  return 0
+}
+
 # a stronger driver makes every load of the net earlier, where a split makes the split loads later, so each
 # net's driver is first sized up; a net that no size mends keeps its driver and is split, or with keep_sharpest
 # keeps the size that gave its loads the sharpest edge. A buffer given to a port keeps its sharpest size
