@@ -68,7 +68,14 @@ path into ``wd_in[2]`` of ``u_lvl_buf.u_sram_b3h0``. The flow's timer, read on
 the final database and its own extraction, gives that pin 87.4 ps (rise), 3.9%
 under sign-off's figure, and the flow's repairs aim at the limit itself, so no
 stage saw a violation. The item stands in ``signoff/pending`` with the mutant
-draw, whose cause is in ``trials_1_4.rst``. The record check wrote the level's
+draw, whose cause is in ``trials_1_4.rst``.
+
+A probe (run ``eco-s8-1``) gave ``hold165294`` the LVT master of its footprint
+(BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L, same width, no wire changed) in a copy
+of the final database, wrote its DEF and ran ``signoff run --only electrical``
+on it: 13 of 13 items passed, the worst slew at SS 88.1 ps at another hold
+buffer (``hold154909/Y``). The release's layout was not changed, and no stage
+of the flow makes that swap yet. The record check wrote the level's
 17 rows of ``runs/signoff.csv`` and compared none.
 
 The goals read 8 samples a cycle, 8 coded samples a cycle against 7.46, 1,024
@@ -166,3 +173,105 @@ sequences on the RTL and as elaborated, the early-win bound checks, the
 mutant, lane order, sum alignment and win order proofs, and the hand-off set,
 abstract and Liberty checks at all three corners. OpenROAD's checker probe
 classified 2,015 markers, none unexplained and none breaking the LEF's rules.
+
+``colusa_rc`` (run ``rel14-rc``)
+--------------------------------
+
+.. image:: release_1_4_rc.png
+   :width: 420
+   :alt: routed layout of colusa_rc at release 1.4
+
+Before the sign-off, 88.4 GB of disk and 43.0 GB of memory were free
+(``build/colusa_rc/reports/host.rpt``). ``make layout THREADS=8`` took 9
+minutes, and ``make signoff THREADS=8`` started a minute later in the same
+clone, found every stage up to date and ran the sign-off for 238 minutes, of
+which the faults check took 165 beside the other level's sign-off. Its final
+DEF differs from that of the trial layout ``trial-rc8`` after the flow changes,
+whose stages were rerun from the tree stage on, and was not compared further.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 88 s
+   PASS  placement    4 of 4 items passed, 107 s
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  structure    7 of 7 items passed, 144 s
+   PASS  grid         7 of 7 items passed, 157 s
+   PASS  bench        16 of 16 items passed, 294 s
+   PASS  equiv        6 of 6 items passed, 298 s
+   PASS  crossings    8 of 8 items passed, 419 s
+   PASS  coverage     3 of 3 items passed, 428 s
+   PASS  lvs          7 of 7 items passed, 842 s
+   PASS  macros       7 of 7 items passed, 852 s
+   PASS  electrical   13 of 13 items passed, 1118 s
+   PASS  parasitics   3 of 3 items passed, 1126 s
+   PASS  slack        36 of 36 items passed, 1136 s
+   PASS  corners      11 of 11 items passed, 1141 s
+   PASS  power        4 of 4 items passed, 2173 s
+   PASS  routing      6 of 6 items passed, 2590 s
+   PASS  ir           2 of 2 items passed, 2786 s
+   PASS  gatesim      24 of 24 items passed, 2786 s
+   PASS  exceptions   3 of 3 items passed, 3274 s
+   PASS  constrained  19 of 19 items passed, 3276 s
+   PASS  clocks       16 of 16 items passed, 3276 s
+   PASS  sdc          23 of 23 items passed, 3277 s
+   PASS  drc          3 of 3 items passed, 3716 s
+   PASS  mutants      2 of 2 items passed, 3857 s
+   PASS  rtl          7 of 7 items passed, 4349 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 9872 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS colusa_rc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The record check wrote the level's 16 rows of ``runs/signoff.csv`` and
+compared none, so the record counts as not applicable in this run. The faults
+check caught the four faults of the block. Sign-off's setup slack is +23.8 ps
+at SS (+26.4 ps at release 1.3) and its hold slack +11.4 ps at FF.
+
+.. list-table:: Clock tree, own checks on the final layout
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - insertion SS, FF
+     - skew SS, FF
+     - worst clock-path slew SS, TT, FF
+   * - ``clk``
+     - 17,798 (12 macro clock pins)
+     - 328.5 ps, 205.8 ps
+     - 47.4 ps, 33.5 ps
+     - 54.9, 50.0, 48.7 ps
+   * - ``pclk``
+     - 150
+     - 84.4 ps, 52.7 ps
+     - 2.3 ps, 3.1 ps
+     - (in the same figures)
+
+The worst clock-path slew is at a trunk buffer of the ``u_table`` context
+gate, one of the two loads that stay between the ECO stage's 54 ps aim and the
+limit. The ``clk`` trunk has 1.0% of its wire below M5 (132.0 of 13,286.7 um).
+
+.. list-table:: Other figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - floorplan check: utilization of the L at start, placed, routed
+     - 51.7%, 60.3%, 61.4%
+   * - cells after synthesis (buffers and ties aside, and in all); logic cells in the layout
+     - 105,422 and 106,566; 152,056
+   * - SLVT share of the logic cells
+     - 6.3% (9,637 of 152,056)
+   * - power at TT on the workload
+     - 110.7 mW: macros 70.0 mW (est.), internal 56.8, switching 16.1,
+       leakage 1.74, clock tree 9.6 mW
+   * - static IR drop
+     - VDD 0.84% (5.85 mV), VSS 0.87% (6.12 mV)
+   * - signal wire
+     - 919,476 um
+   * - coverage, lines and branches
+     - 99.1%, 98.1%
+   * - mutants caught, first and control draw
+     - 28 of 30 (survivors 1 and 5), 19 of 20 (survivor 98)
+   * - rtl check: register next states proved, the rest on random runs
+     - 16,564 of 17,936 (64 runs of 20,000 cycles, no difference)

@@ -384,6 +384,62 @@ picoseconds.
      - 356 router markers at the notch's pins; sign-off DRC clean
      - 106,685 synthesized, 151,611 placed
      - 20,340 (cells)
+   * - ``trial-rc8``
+     - ``f0e082c`` (the RTL repairs on release 1.3's flow), clean clone
+     - ``colusa_rc``: every stage to the views, THREADS=8 (``trial-rc`` at 4
+       threads gave the same stage reports); stopped in the ECO stage
+     - +19.3 (SS) before the ECO stage, -4.6 after its clock split
+     - 0.0
+     - +27.1 (SS), +12.2 (FF)
+     - not read
+     - 356 router markers at the notch's pins
+     - 106,578 synthesized
+     - 19,794 (cells, tree stage)
+   * - ``trial-s8``
+     - ``f0e082c``, clean clone
+     - ``colusa_rc_s8``: every stage to the views, THREADS=6; stopped in the
+       leakage stage (+21.6 to +21.1 ps, 18 moved cells under its floor)
+     - +21.6 (SS) at the ECO stage
+     - 0.0
+     - +27.9 (SS), +12.1 (FF)
+     - not read
+     - 358 router markers at the notch's pins
+     - 180,215 synthesized
+     - not read
+   * - ``rel14-s8``
+     - ``4005e37`` (release 1.4), clean clone, empty build folder
+     - ``colusa_rc_s8``: every stage, whole sign-off with ``--record``, own
+       checks and reports; SIGNOFF FAIL (electrical, one pin 0.79 ps over the
+       slew limit), mutants open
+     - +20.6 (SS); sign-off +17.0
+     - 0.0
+     - +27.0 (SS), +11.8 (FF); sign-off +11.7
+     - 82 tracks on 82 gcell edges, cleared by detailed routing
+     - 358 router markers at the notch's pins; sign-off DRC clean
+     - 180,215 synthesized, 264,823 placed
+     - 34,053 (cells)
+   * - ``eco-s8-1``
+     - ``rel14-s8``'s final database, a copy
+     - ``hold165294`` given the LVT master of its footprint; sign-off's
+       electrical check alone: 13 of 13 passed, worst slew at SS 88.1 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 264,823
+     - not read
+   * - ``rel14-rc``
+     - ``4005e37`` (release 1.4), clean clone, empty build folder
+     - ``colusa_rc``: ``make layout`` then ``make signoff`` with ``--record``
+       in the same clone, own checks and reports; SIGNOFF PASS
+     - +18.0 (SS); sign-off +23.8
+     - 0.0
+     - +29.7 (SS), +11.9 (FF); sign-off +11.4
+     - 9 tracks on 9 gcell edges, cleared by detailed routing
+     - 356 router markers at the notch's pins; sign-off DRC clean
+     - 106,566 synthesized, 152,056 placed
+     - 20,240 (cells)
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
@@ -418,13 +474,14 @@ SRAM paths, run ``leakage-2``), :doc:`checker_probe_1` (OpenROAD's checker on re
 tests, run ``mut-s8-1``) and :doc:`so_s8_2` (the whole sign-off of ``colusa_rc_s8``
 from a clean clone, which wrote its record, run ``so-s8-2``) and :doc:`tree_s8_2` (the
 trunk sizing of port-driven clock nets and the 30 ps load aim, run ``tree-s8-2``), :doc:`reset_hold_s8_1`
-(the resets' hold in the flow's constraints, run ``reset-hold-s8-1``) and :doc:`release_1_3` (the release
-runs of release 1.3, runs ``rel13-rc`` and ``rel13-s8``).
+(the resets' hold in the flow's constraints, run ``reset-hold-s8-1``), :doc:`release_1_3` (the release
+runs of release 1.3, runs ``rel13-rc`` and ``rel13-s8``), :doc:`trials_1_4` (the trial layouts of the
+repaired RTL and the mutant draw at S = 8, runs ``trial-rc``, ``trial-rc8``, ``trial-s8`` and ``fs-s8``)
+and :doc:`release_1_4` (the release runs of release 1.4 and the slew probe, runs ``rel14-rc``,
+``rel14-s8`` and ``eco-s8-1``).
 
 
-``runs/signoff.csv`` is generated: ``signoff run signoff/colusa_rc.toml
---record`` wrote its ``colusa_rc`` rows from the whole sign-off run of release
-1.2's layout at commit ``c973b4c`` (run ``so-r12a``), and ``make signoff
-DESIGN=colusa_rc_s8 SIGNOFF_FLAGS=--record`` its ``colusa_rc_s8`` rows at
-commit ``5041db1`` (run ``so-s8-2``). The record check of later runs compares
-against it.
+``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_FLAGS=--record`` wrote its ``colusa_rc``
+rows in run ``rel14-rc`` and ``make signoff DESIGN=colusa_rc_s8 SIGNOFF_FLAGS=--record`` its
+``colusa_rc_s8`` rows in run ``rel14-s8``, both at commit ``4005e37``. The record check of later runs
+compares against it.

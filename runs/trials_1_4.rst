@@ -3,8 +3,7 @@ Trial layouts of the repaired RTL (runs trial-rc, trial-rc8, trial-s8, fs-s8)
 
 The RTL repairs of commit ``f0e082c`` (configuration at power-up, a parked
 first beat's configuration, ``ctx_ready`` between words) change the
-synthesized netlist of both levels: 106,578 cells against release 1.2's
-105,550 at S = 4. Each level was laid out from it on the release 1.3 flow
+synthesized netlist of both levels. Each level was laid out from it on the release 1.3 flow
 before the release runs, with ``make layout`` in clean clones: ``colusa_rc`` at
 4 threads (``trial-rc``) and 8 threads (``trial-rc8``), whose stage reports are
 identical, and ``colusa_rc_s8`` at 6 threads (``trial-s8``). Three stages
