@@ -3,10 +3,11 @@ Integration notes
 
 Colusa-RC is delivered as one hardened block for the encoder's top level, at
 two levels built from the same RTL: ``colusa_rc`` codes 4 samples a cycle and
-``colusa_rc_s8`` codes 8 (:doc:`plan`, Eight-sample level). Release 1.3 holds
-both, built from commit ``f77feb0``, ``colusa_rc`` by run ``rel13-rc`` and
-``colusa_rc_s8`` by run ``rel13-s8``, and every figure below comes from those
-runs. These notes give
+``colusa_rc_s8`` codes 8 (:doc:`plan`, Eight-sample level). Release 1.4 holds
+both, built from commit ``4005e37``, ``colusa_rc`` by run ``rel14-rc`` and
+``colusa_rc_s8`` by run ``rel14-s8``, and every figure below comes from those
+runs. ``colusa_rc`` is signed off, and ``colusa_rc_s8`` is not (section Not
+signed off). These notes give
 what the top needs beyond the ports and registers of :doc:`interface`, which
 both levels share.
 
@@ -69,13 +70,13 @@ positions along the edges follow each level's outline, so each level has a pin
 table of its own.
 
 Each table is written from its level's final DEF by ``make pin-table``. Both
-were written again from the final DEFs of runs ``rel13-rc`` (read on run
-``rc13a``'s byte-identical DEF) and ``rel13-s8`` and came out unchanged, so no pin has moved since release 1.2 and the first full
-pass of ``colusa_rc_s8``. ``make check-abstract`` builds the table again from
-the pins of the LEF abstract and fails where a row or the outline differs from
-the one included here, where a pin of the abstract differs from the DEF in
+were written again from the final DEFs of runs ``rel14-rc`` and ``rel14-s8``
+and came out unchanged, so no pin has moved since release 1.2 and the first
+full pass of ``colusa_rc_s8``. ``make check-abstract`` builds the table again
+from the pins of the LEF abstract and fails where a row or the outline differs
+from the one included here, where a pin of the abstract differs from the DEF in
 direction, layer or shape, or where ``clk`` is not on the edge that the level's
-outline settings name. It passed on run ``rel13-s8``'s abstract with ``clk`` on
+outline settings name. It passed on run ``rel14-s8``'s abstract with ``clk`` on
 the notch's west edge.
 
 Pins of ``colusa_rc``
@@ -134,32 +135,32 @@ The drop of the top's bumps and grid adds to the block's.
    :header-rows: 1
 
    * - figure
-     - ``colusa_rc`` (run ``rel13-rc``)
-     - ``colusa_rc_s8`` (run ``rel13-s8``)
+     - ``colusa_rc`` (run ``rel14-rc``)
+     - ``colusa_rc_s8`` (run ``rel14-s8``)
    * - power of the block
-     - 111.5 mW
-     - 141.5 mW
+     - 110.7 mW
+     - 140.6 mW
    * - of which macros (est.)
      - 70.0 mW
      - 69.9 mW
    * - of which logic
-     - 41.4 mW
-     - 71.6 mW
+     - 40.7 mW
+     - 70.8 mW
    * - internal, switching, leakage, the macros' typical view included
-     - 57.1, 16.6, 1.73 mW
-     - 75.4, 28.0, 2.05 mW
+     - 56.8, 16.1, 1.74 mW
+     - 75.0, 27.6, 2.07 mW
    * - clock tree
-     - 9.8 mW
-     - 16.3 mW
+     - 9.6 mW
+     - 15.4 mW
    * - static IR drop on VDD
      - 0.84% (5.85 mV), at a level macro
-     - 0.83% (5.84 mV), at a residual macro
+     - 0.93% (6.50 mV), at a leaf buffer of the ``clk`` tree
    * - static IR drop on VSS
      - 0.87% (6.12 mV), at a level macro
      - 0.87% (6.11 mV), at a level macro
    * - worst drop in the logic, VDD and VSS
-     - 5.41 mV, 5.90 mV
-     - 5.42 mV, 5.75 mV
+     - 4.64 mV, 5.30 mV
+     - 6.50 mV, 5.78 mV
 
 The power figures are those of sign-off's reports. The drop figures of both levels are those of the drop
 check's logs, and the logic's worst drop is read from its voltage tables. The
@@ -186,11 +187,11 @@ the clock pin.
      - west edge, (0.120, 95.184)
      - west edge, (0.120, 116.752)
    * - load at ``clk``, slow to fast view
-     - 2.5 to 3.0 fF
-     - 8.7 to 9.1 fF
+     - 6.9 to 7.4 fF
+     - 8.6 to 9.1 fF
    * - load at ``pclk``, slow to fast view
-     - 5.0 to 5.5 fF
-     - 6.9 to 7.3 fF
+     - 4.6 to 5.1 fF
+     - 6.5 to 7.0 fF
 
 The top routes both clocks of ``colusa_rc`` to the west edge. In
 ``colusa_rc_s8``, ``clk`` enters at the notch's inner corner, 4.97 um north of
@@ -204,47 +205,47 @@ The timing views carry the block's own tree as clock tree paths
 (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk`` and ``pclk``)
 and count it into every arc. The table gives the latest and the earliest path
 from the clock pin to a register for the rising edge at each corner, over the
-tables' range of slew at the clock pin. That range runs from 0 ps to 89 ps for
-``colusa_rc``'s ``clk`` and to 78 to 80 ps for the other clock pins. The
-falling edge's tables read up to 21 ps later.
+tables' range of slew at the clock pin. That range runs from 0 ps to 80 ps at
+``colusa_rc``'s clock pins and to 80 to 81 ps at ``colusa_rc_s8``'s. The
+falling edge's tables read up to 18 ps later.
 
 .. list-table:: Clock latency in the timing views, rising edge, from the lowest to the highest slew at the pin (ps)
    :header-rows: 1
 
    * - clock, view
-     - ``colusa_rc`` latest (run ``rel13-rc``)
+     - ``colusa_rc`` latest (run ``rel14-rc``)
      - ``colusa_rc`` earliest
-     - ``colusa_rc_s8`` latest (run ``rel13-s8``)
+     - ``colusa_rc_s8`` latest (run ``rel14-s8``)
      - ``colusa_rc_s8`` earliest
    * - ``clk``, slow
-     - 324 to 343
-     - 215 to 231
-     - 318 to 333
-     - 231 to 244
+     - 310 to 326
+     - 215 to 229
+     - 319 to 334
+     - 219 to 232
    * - ``clk``, typical
-     - 248 to 262
-     - 162 to 174
-     - 241 to 252
-     - 174 to 183
+     - 237 to 249
+     - 165 to 175
+     - 240 to 251
+     - 169 to 179
    * - ``clk``, fast
-     - 205 to 215
-     - 131 to 139
-     - 198 to 205
-     - 138 to 145
+     - 198 to 206
+     - 135 to 142
+     - 201 to 209
+     - 137 to 144
    * - ``pclk``, slow
-     - 61 to 80
-     - 46 to 62
-     - 71 to 91
+     - 70 to 92
      - 55 to 73
+     - 69 to 90
+     - 54 to 72
    * - ``pclk``, typical
-     - 47 to 61
-     - 36 to 48
-     - 55 to 71
+     - 55 to 72
+     - 42 to 57
+     - 54 to 70
      - 42 to 56
    * - ``pclk``, fast
-     - 40 to 50
-     - 30 to 39
-     - 47 to 59
+     - 46 to 59
+     - 35 to 47
+     - 45 to 58
      - 35 to 46
 
 The top balances its tree to the block's clock pins with these latencies. Its
@@ -254,7 +255,7 @@ which the top builds its tree, so that the registers on both sides see the same
 edge. The same holds for ``pclk`` and the APB side's registers. OpenROAD's tree
 builder, run with ``-insertion_delay``, takes this figure from the loaded view
 itself: the latest path at zero slew, the mean of the rising and the falling
-edge, which is 332 ps for ``colusa_rc`` and 326 ps for ``colusa_rc_s8`` in the
+edge, which is 317 ps for ``colusa_rc`` and 325 ps for ``colusa_rc_s8`` in the
 slow view. A tree builder that does not read the views must be given the
 figure as the pin's insertion delay. The arcs of the views already count the
 block's tree, so the top's timer needs no clock latency on the block's pins.
@@ -277,7 +278,7 @@ script without the derates. The setup arc is an independent comparison. The
 clock-to-output tables are written from the timer's derated delays, because the
 timing model leaves the derates off its delay arcs, so those rows show that the
 rewrite took effect. The table gives one arc of each kind. On run
-``rel13-rc``'s and run ``rel13-s8``'s views the check passed at all three
+``rel14-rc``'s and run ``rel14-s8``'s views the check passed at all three
 corners.
 
 .. list-table:: Slow Liberty against the timer at SS with the grade (ps)
@@ -287,25 +288,25 @@ corners.
      - Liberty
      - timer with the grade
      - timer without derates
-   * - ``colusa_rc`` (run ``rel13-rc``), ``res_data[0]`` setup to ``clk``,
+   * - ``colusa_rc`` (run ``rel14-rc``), ``res_data[0]`` setup to ``clk``,
        rise, clock and data edges of 0 ps
-     - -30.67
-     - -30.67
-     - -59.08
-   * - ``colusa_rc_s8`` (run ``rel13-s8``), the same arc
-     - -45.03
-     - -45.03
-     - -73.54
-   * - ``colusa_rc`` (run ``rel13-rc``), ``clk`` to ``lvl_data[0]``, rise,
-       clock edge of 0 ps, at the table's least load, 1.83 fF
-     - 484.14
-     - 484.14
-     - 437.63
-   * - ``colusa_rc_s8`` (run ``rel13-s8``), the same arc at the table's least
-       load, 2.33 fF
-     - 519.91
-     - 519.91
-     - 468.89
+     - -41.46
+     - -41.46
+     - -68.31
+   * - ``colusa_rc_s8`` (run ``rel14-s8``), the same arc
+     - -9.55
+     - -9.55
+     - -42.16
+   * - ``colusa_rc`` (run ``rel14-rc``), ``clk`` to ``lvl_data[0]``, rise,
+       clock edge of 0 ps, at the table's least load, 2.37 fF
+     - 476.61
+     - 476.61
+     - 430.25
+   * - ``colusa_rc_s8`` (run ``rel14-s8``), the same arc at the table's least
+       load, 3.69 fF
+     - 494.93
+     - 494.93
+     - 446.86
 
 The timing model keeps no exception that has ``-through`` or ``-to``, so the
 clock-crossing bounds between ``clk`` and ``pclk`` are not in it, and a port
@@ -334,31 +335,31 @@ Test
 shifts eight chains at 100 MHz. Every scan flop has an inverting output, so a
 chain of an odd number of flops delivers its data inverted at ``scan_out``.
 
-.. list-table:: Scan chains (scan stage of runs ``rel13-rc`` and ``rel13-s8``)
+.. list-table:: Scan chains (scan stage of runs ``rel14-rc`` and ``rel14-s8``)
    :header-rows: 1
 
    * - chain
      - clock
      - ``colusa_rc``
      - ``colusa_rc_s8``
-   * - 0, 1
+   * - 0 to 2
      - ``clk``
-     - 2,529 flops each, inverted
-     - 3,856 flops each
-   * - 2 to 5
+     - 2,539 flops each, inverted
+     - 3,865 flops each, inverted
+   * - 3 to 5
      - ``clk``
-     - 2,530 flops each
-     - 3,856 flops each
+     - 2,539 flops each, inverted
+     - 3,866 flops each
    * - 6
      - ``clk``
-     - 2,530 flops
-     - 3,857 flops, inverted
+     - 2,540 flops
+     - 3,866 flops
    * - 7
      - ``pclk``
      - 139 flops, inverted
      - 139 flops, inverted
 
-The synchronizers' stages stay out of the chains (20 flops in each level).
+The synchronizers' stages stay out of the chains (23 flops in each level).
 The scan shift check flushed every chain of both release layouts with the
 lengths and inversions shown.
 
@@ -515,8 +516,12 @@ alone. On both release runs' sets all three checks passed.
 Not signed off
 --------------
 
-``signoff/pending`` is empty at commit ``f77feb0``. The hand-off of release 1.3
-leaves these limits open at both levels:
+``signoff/pending`` holds two rows of ``colusa_rc_s8``:
+``colusa_rc_s8:mutants:all``, the first mutant draw, which catches 25 of 30
+mutants against the 26 it needs since the RTL repairs moved the draw, and
+``colusa_rc_s8:electrical:slew/*/SS``, one pin 0.79 ps over the transition
+limit at SS. The hand-off of release 1.4 leaves these limits open at both
+levels:
 
 - Every figure that involves a macro pin, and the macros' share of the power
   and the drop, rests on the SRAM's typical-only view and is an estimate
@@ -534,25 +539,31 @@ leaves these limits open at both levels:
    :header-rows: 1
 
    * - extraction
-     - ``colusa_rc`` (run ``rel13-rc``)
-     - ``colusa_rc_s8`` (run ``rel13-s8``)
+     - ``colusa_rc`` (run ``rel14-rc``)
+     - ``colusa_rc_s8`` (run ``rel14-s8``)
    * - final stage, the hand-off SPEF
-     - 179.4 pF over 157,924 nets
-     - 319.1 pF over 275,743 nets
+     - 167.2 pF over 158,476 nets
+     - 319.8 pF over 275,618 nets
    * - sign-off, its parasitics at SS, TT and FF
-     - 164.9 pF over 157,908 nets
-     - 295.2 pF over 275,727 nets
+     - 153.6 pF over 158,460 nets
+     - 295.6 pF over 275,602 nets
    * - final stage over sign-off
-     - +8.8%
-     - +8.1%
+     - +8.9%
+     - +8.2%
 
-``colusa_rc_s8`` is signed off at release 1.3 by run ``rel13-s8``, which
-ended in SIGNOFF PASS with 30 checks passed, its record among them. Its
-``clk`` pin lies in the notch, where no top has yet shown a clock route through
-the entropy coder's floorplan. Mutant 15 of sign-off's draw at S = 8 survives
-sign-off's mutant check and is caught by the project's stage valid check, but
-its equivalence is not proved (run ``mut-s8-1``).
+``colusa_rc_s8`` is not signed off at release 1.4. Run ``rel14-s8`` ended in
+SIGNOFF FAIL with 27 checks passed, the electrical check failed and the mutant
+check open. The electrical check found one pin over the 90 ps transition limit
+at SS in both modes, the output of hold buffer ``hold165294`` at 90.79 ps. The
+mutant check's first draw caught 25 of 30 (83.3% against 85%, survivors 2, 8,
+15, 25 and 27), and its control draw 18 of 20. Both are pending rows. The
+three faults were caught. The record check did not apply, because the run wrote
+its 17 figures as new rows instead of comparing them. Every own check of the
+level passed. Its ``clk`` pin lies in the notch, where no top has yet shown a
+clock route through the entropy coder's floorplan.
 
-``colusa_rc`` is signed off again at release 1.3 by run ``rel13-rc``, which
-ended in SIGNOFF PASS with 30 checks passed, its four faults caught and its
-record within 2% of release 1.2's rows.
+``colusa_rc`` is signed off again at release 1.4 by run ``rel14-rc``, which
+ended in SIGNOFF PASS with 29 checks passed and its four faults caught. The
+record check did not apply, because the run wrote its 16 figures as new rows
+instead of comparing them with release 1.3's. Every own check of the level
+passed.

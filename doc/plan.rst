@@ -740,7 +740,7 @@ known by the names that each step gives them and by their masters. The logic
 cells are the standard cells that have a logic function, that is every class
 but taps, fill and decap, and macros.
 
-.. list-table:: Instances of the final layout by class (release 1.3)
+.. list-table:: Instances of the final layout by class (release 1.4)
    :header-rows: 1
 
    * - class
@@ -749,92 +749,91 @@ but taps, fill and decap, and macros.
      - S = 8, cells
      - S = 8, SLVT
    * - synthesized cells
-     - 99,889
-     - 4,185
-     - 165,137
-     - 12,461
+     - 101,343
+     - 4,713
+     - 170,328
+     - 13,490
    * - logic rebuilt by setup repair
-     - 4,619
-     - 565
-     - 7,064
-     - 1,195
+     - 3,015
+     - 295
+     - 5,751
+     - 938
    * - buffers and inverters of timing and electrical repair
-     - 41,318
-     - 4,040
-     - 83,585
-     - 13,236
+     - 42,681
+     - 4,279
+     - 81,794
+     - 13,678
    * - hold buffers
-     - 2,833
+     - 2,377
      - 0
-     - 4,457
+     - 3,298
      - 0
    * - port buffers
-     - 392
+     - 390
      - 1
-     - 356
+     - 358
      - 1
    * - tie cells copied by electrical repair
-     - 146
+     - 147
      - 0
-     - 153
+     - 154
      - 0
    * - clock tree, the builder's buffers
-     - 1,074
+     - 980
      - 0
-     - 1,552
+     - 1,364
      - 0
    * - clock tree, gate copies
-     - 837
-     - 209
-     - 1,425
-     - 469
+     - 848
+     - 253
+     - 1,279
+     - 460
    * - clock tree, the ECO stage's trunk buffers
-     - 1
+     - 0
      - 0
      - 0
      - 0
    * - enable buffers of the gate copies
-     - 502
-     - 100
-     - 487
-     - 189
+     - 275
+     - 96
+     - 497
+     - 236
    * - logic cells
-     - 151,611
-     - 9,100 (6.0%)
-     - 264,216
-     - 27,551 (10.4%)
+     - 152,056
+     - 9,637 (6.3%)
+     - 264,823
+     - 28,803 (10.9%)
    * - taps
      - 3,696
      - 0
      - 5,305
      - 0
    * - fill and decap
-     - 133,685
-     - 7,003
-     - 217,568
-     - 19,497
+     - 134,759
+     - 7,376
+     - 227,302
+     - 21,548
    * - macros
      - 12
      - 0
      - 12
      - 0
 
-The S = 4 columns are ``colusa_rc``'s release layout (run ``rc13a``, whose
-layout run ``rel13-rc`` rebuilt) and the S = 8 columns ``colusa_rc_s8``'s
-(run ``rel13-s8``). Of the synthesized cells 6,796 at S = 4 and 10,901 at
-S = 8 are no longer in the layout. About half of them are buffers and
-inverters that the repair removed, and the rest are cells of the logic that
-setup repair rebuilt.
+The S = 4 columns are ``colusa_rc``'s release layout (run ``rel14-rc``) and
+the S = 8 columns ``colusa_rc_s8``'s (run ``rel14-s8``), both at commit
+``4005e37``. Of the synthesized cells 5,223 at S = 4 and 9,887 at S = 8 are
+no longer in the layout. About half of them are buffers and inverters that the
+repair removed, and the rest are cells of the logic that setup repair rebuilt.
 
 The SLVT share of section Grade is taken over the logic cells. Counted by
 name instead, as every standard cell but the tap, fill and decap masters, it
 gives the same count, because the kit has no other cell without a logic
 function. The final netlist holds the taps, fill and decap cells too, and
-both counts leave them out. ``colusa_rc``'s 151,611 logic cells are 1,611 more
+both counts leave them out. ``colusa_rc``'s 152,056 logic cells are 2,056 more
 than 150,000, 1.5 times the planned 100,000 cells, and ``colusa_rc_s8``'s
-264,216 are 5,784 under its 270,000. Sign-off's size check applies that
-ceiling to the cells after synthesis less buffers and ties, 105,550 and
-173,958.
+264,823 are 5,177 under its 270,000. Sign-off's size check applies that
+ceiling to the cells after synthesis less buffers and ties, 105,422 and
+178,628.
 
 Floorplan
 ---------
@@ -1086,10 +1085,11 @@ to the first cost beat takes S + 18 cycles, the table's lock 53 cycles, the
 sums' tap S + 6 and the lane's word delay 5. At S = 8 the first cost beats of
 a run fall exactly on the table bound, so no stage may be added on these paths.
 Timing at S = 8 uses placement, sizing, duplicated registers and logic moved
-across existing stages only. The RTL at S = 8 needed none of them: it is the
-RTL of release 1.2, and the RTL freeze of ``colusa_rc_s8`` is at commit
-``7e3cabe``, where the define came in. ``colusa_rc``'s synthesized netlist is
-the same byte for byte as release 1.2's (``make check-netlist-kept``).
+across existing stages only. The RTL at S = 8 needed none of them: both levels
+share one RTL, with the define that came in at commit ``7e3cabe``, and the
+RTL's repairs since then (commit ``f0e082c``) apply to both. ``make
+check-netlist-kept`` holds ``colusa_rc``'s synthesized netlist to the digest of
+the repaired RTL's.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
@@ -1165,13 +1165,13 @@ placement is +24.4 ps at SS, and the quantizer reaches every lane with
      - 61.8%
      - level writes, cost output, parts of all three lanes
 
-After layout the level holds 264,216 logic cells on its release layout (run
-``rel13-s8``), by class in the table of section Cells after layout, and 27,551
-of them (10.4%) are SLVT, the same count by name. The first full pass had
-262,349 and 20,935 (8.0%, run ``so-s8-2``). The logic cells stay 5,784 (2.1%)
+After layout the level holds 264,823 logic cells on its release layout (run
+``rel14-s8``), by class in the table of section Cells after layout, and 28,803
+of them (10.9%) are SLVT, the same count by name. The first full pass had
+262,349 and 20,935 (8.0%, run ``so-s8-2``). The logic cells stay 5,177 (1.9%)
 under 270,000, 1.5 times the planned 180,000 cells, and the cells after
 synthesis less buffers and ties, to which sign-off's size check applies that
-ceiling, are 173,958.
+ceiling, are 178,628.
 
 Clock tree of the eight-sample level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1222,14 +1222,14 @@ each, and the tree came 21.5 ps later with 21.8 ps more skew (run
 
 On the level's own placement with ``clk`` at the notch corner, the tree stage
 reads 350.0 ps and 31.6 ps of skew on estimates. The routed tree of the
-release layout has 339.4 ps of insertion and 37.8 ps of skew at SS, 206.2 ps
-and 30.5 ps at FF (run ``rel13-s8``; the first full pass had 339.8 and
+release layout has 340.2 ps of insertion and 53.2 ps of skew at SS, 209.7 ps
+and 37.0 ps at FF (run ``rel14-s8``; the first full pass had 339.8 and
 37.7 ps).
 
-The tree's cells stay of the first threshold, its trunks on M5 and M6 (0.9% of
-the trunk wire below M5), and its worst clock-path slew is 50.6 ps at SS. The
+The tree's cells stay of the first threshold, its trunks on M5 and M6 (0.8% of
+the trunk wire below M5), and its worst clock-path slew is 53.7 ps at SS. The
 ECO stage found no clock load over its aim and split no clock net (run
-``rel13-s8``).
+``rel14-s8``).
 
 Setup of the eight-sample level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1301,8 +1301,8 @@ setup must stay at +10 ps or more at SS.
 Power and drop of the eight-sample level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the workload at TT the level takes 141.5 mW, 69.9 mW of it in the macros
-(estimate) and 71.6 mW in the logic, 1.7 times ``colusa_rc``'s 41.5 mW on a
-die 1.5 times larger. The same M8 and M9 grid feeds it, and sign-off's drop
-check reads 0.83% on VDD and 0.87% on VSS, against 2% (run ``rel13-s8``, as
-in run ``so-s8-1``).
+On the workload at TT the level takes 140.6 mW, 69.9 mW of it in the macros
+(estimate) and 70.8 mW in the logic, 1.7 times ``colusa_rc``'s 40.7 mW on a
+die 1.5 times larger (runs ``rel14-s8`` and ``rel14-rc``). The same M8 and M9
+grid feeds it, and sign-off's drop check reads 0.93% on VDD and 0.87% on VSS,
+against 2% (run ``rel14-s8``). Run ``so-s8-1`` read 0.83% on VDD.

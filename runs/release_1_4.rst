@@ -228,6 +228,50 @@ compared none, so the record counts as not applicable in this run. The faults
 check caught the four faults of the block. Sign-off's setup slack is +23.8 ps
 at SS (+26.4 ps at release 1.3) and its hold slack +11.4 ps at FF.
 
+.. list-table:: Setup at SS with aging by group, ``make report-setup``
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst slack
+     - near-critical (under 50 ps)
+   * - register to register
+     - 36,915
+     - +18.0 ps
+     - 1,230
+   * - input to register
+     - 264
+     - +86.1 ps
+     - 0
+   * - register to output
+     - 263
+     - +142.6 ps
+     - 0
+   * - into the SRAMs (est.)
+     - 796
+     - +139.4 ps
+     - 0
+   * - out of the SRAMs (est.)
+     - 960
+     - +291.5 ps
+     - 0
+   * - BDPCM recurrence
+     - 4,304
+     - +20.8 ps
+     - 109
+   * - quantizer to lanes
+     - 806
+     - +24.8 ps
+     - 25
+
+Every own check passed: the floorplan, clock skew, slew and wire, the SLVT
+share, scan shift (8 chains flushed), the four-state reset check with both
+sequences on the RTL and as elaborated, the early-win bound checks, the proofs,
+and the hand-off set, abstract and Liberty checks at all three corners.
+OpenROAD's checker probe classified 1,208 markers, none unexplained and none
+breaking the LEF's rules. ``make signoff`` ended with status 0 after 260
+minutes.
+
 .. list-table:: Clock tree, own checks on the final layout
    :header-rows: 1
 
