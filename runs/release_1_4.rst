@@ -269,7 +269,7 @@ share, scan shift (8 chains flushed), the four-state reset check with both
 sequences on the RTL and as elaborated, the early-win bound checks, the proofs,
 and the hand-off set, abstract and Liberty checks at all three corners.
 OpenROAD's checker probe classified 1,208 markers, none unexplained and none
-breaking the LEF's rules. ``make signoff`` ended with status 0 after 260
+breaking the LEF's rules. ``make signoff`` ended with status 0 after 257
 minutes.
 
 .. list-table:: Clock tree, own checks on the final layout
