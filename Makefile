@@ -37,7 +37,7 @@ LOGS := $(BUILD)/logs
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc constraints/clocks.tcl constraints/interface.tcl grade/long_life.tcl
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/levels/$(DESIGN).tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn_$(SUPPLY_GRID).tcl \
   flow/scan_swap.tcl grade/long_life_routing.tcl
-STAGE_SCRIPTS := flow/settings.tcl flow/levels/$(DESIGN).tcl flow/stage.tcl flow/repair.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
+STAGE_SCRIPTS := flow/settings.tcl flow/levels/$(DESIGN).tcl flow/stage.tcl flow/repair.tcl flow/extraction.tcl flow/extract_open.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
 
 .PHONY: synth floorplan place check-floorplan regions netlist-def picture equivalence early ci-flow clean \
   scan check-scan cts global-route route eco leakage finish gds views layout equivalence-final picture-final

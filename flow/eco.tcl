@@ -8,9 +8,7 @@ file delete $out/eco.rpt
 
 # parasitics of the routed wires; the rules hold one RC set, which serves every corner
 proc extract_and_read {spef} {
-  global extraction_rules
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef
+  extract_routed $spef
   foreach corner [sta::corners] {
     read_spef -corner [$corner name] $spef
   }

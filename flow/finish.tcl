@@ -19,8 +19,7 @@ write_verilog $out/$top.v
 write_abstract_lef -bloat_occupied_layers $out/$top.lef
 
 # parasitics, and the timing that they give
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/$top.spef
+extract_routed $out/$top.spef
 read_spef $out/$top.spef
 read_constraints
 report_stage $out/figures.rpt

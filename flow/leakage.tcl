@@ -6,8 +6,7 @@ set started [clock seconds]
 file delete $out/leakage.rpt $out/moves.rpt
 
 # parasitics of the routed wires, which this stage leaves as they are
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/$top.spef
+extract_routed $out/$top.spef
 foreach corner [sta::corners] {
   read_spef -corner [$corner name] $out/$top.spef
 }

@@ -127,6 +127,10 @@ set clock_slew_target 30
 set clock_load_aim 42
 # the grade's limit on clock paths, at every corner
 set clock_slew_limit 60
+# the stages from scan stitching on repair data transitions to 2 ps under the grade's 90 ps, over the constraints (placement and
+# synthesis read them as they stand): with the same extraction, sign-off's timer read 90.79 ps where the flow's
+# read 90.65 (run rel14-s8, hold165294/Y, at SS), and a repair aims at the limit itself
+set data_transition_aim 88
 set clock_trunk_layer M5
 set hold_margin 10
 # setup repair aims past 0 on global routes and again on extracted wires, since detailed routing moved setup by up
@@ -144,3 +148,5 @@ foreach vt $::env(FLOW_VT) {
 }
 set physical_cells {TAPCELL_ASAP7_75t_* DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 set extraction_rules $platform/rcx_patterns.rules
+# the extractor of routed layouts (flow/extraction.tcl)
+set extractor openroad
