@@ -99,6 +99,45 @@ proc cell_states {block} {
   return $states
 }
 
+# a clock buffer whose loads stay slow at its largest size is copied: the copy hangs on the buffer's input net,
+# halfway toward the slow loads, and drives them at the same level of the tree. A split would add a level to
+# those loads (30 ps of insertion at SS on the table builder's gate in a trial of release 1.5)
+proc clone_clock_drivers {loads prefix} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set cloned {}
+  dict for {name pins} $loads {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set master [$driver getMaster]
+    set input [$driver findITerm A]
+    set output [$driver findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set xs [lmap iterm $pins {[[$iterm getInst] getBBox] xCenter}]
+    set ys [lmap iterm $pins {[[$iterm getInst] getBBox] yCenter}]
+    set x [expr {round(([[$driver getBBox] xCenter] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0)}]
+    set y [expr {round(([[$driver getBBox] yCenter] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0)}]
+    set index [llength $cloned]
+    set copy [odb::dbInst_create $block $master ${prefix}_clone_$index]
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block ${prefix}_clone_net_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts [format "clock loads: %s driver %s copied at (%.1f, %.1f), %d loads moved to the copy" $name [$driver getName] \
+      [expr {$x / double($unit)}] [expr {$y / double($unit)}] [llength $pins]]
+    dict set cloned $name $pins
+  }
+  return $cloned
+}
+
 # the ECO sizes up the drivers of clock loads over 90% of the limit, and splits a net only where its loads
 # stay over the limit itself
 set eco_clock_slew [expr {0.9 * $clock_slew_limit}]
@@ -138,8 +177,26 @@ if {$missed eq ""} {
     upsize_clock_drivers [slow_clock_loads $eco_clock_slew] [expr {$eco_clock_slew - 5}]
     set clock_loads [slow_clock_loads $clock_slew_limit]
   }
+  # a net whose driver is a clock buffer has its driver copied, and takes every load over the aim with it; the
+  # other nets are split
+  set copied {}
+  if {[dict size $clock_loads]} {
+    set aimed [slow_clock_loads $eco_clock_slew]
+    set buffered {}
+    dict for {name pins} $clock_loads {
+      set driver [[$block findNet $name] getFirstOutput]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $clock_cells} {
+        dict set buffered $name [dict get $aimed $name]
+      }
+    }
+    set copied [clone_clock_drivers $buffered eco_clock]
+    set clock_loads [dict filter $clock_loads script {name pins} {expr {![dict exists $copied $name]}}]
+  }
   set_case_analysis 0 [get_ports scan_mode]
   set setup_margin_split $routed_setup_margin
+  if {[dict size $copied]} {
+    estimate_parasitics -global_routing
+  }
   if {[dict size $clock_loads]} {
     # the repair after a split runs on estimates, which read setup better than the extraction; their
     # difference on the layout before the split is added to the repair's margin
