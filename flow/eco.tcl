@@ -101,8 +101,10 @@ proc cell_states {block} {
 
 # a clock buffer whose loads stay slow at its largest size is copied: the copy hangs on the buffer's input net,
 # halfway toward the slow loads, and drives them at the same level of the tree. A split would add a level to
-# those loads (30 ps of insertion at SS on the table builder's gate in a trial of release 1.5)
-proc clone_clock_drivers {loads prefix} {
+# those loads (30 ps of insertion at SS on the table builder's gate in a trial of release 1.5). The input net
+# then carries one load more, so its driver is sized up where its loads pass the aim; where no size mends it
+# (a clock gate's output took two BUFx24 inputs at 98 ps in a trial) the copy is taken back, for a split
+proc clone_clock_drivers {loads prefix aim} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set cloned {}
@@ -111,28 +113,46 @@ proc clone_clock_drivers {loads prefix} {
     set driver [[$net getFirstOutput] getInst]
     set master [$driver getMaster]
     set input [$driver findITerm A]
-    set output [$driver findITerm Y]
-    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} {
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       continue
     }
+    set input_net [$input getNet]
     set xs [lmap iterm $pins {[[$iterm getInst] getBBox] xCenter}]
     set ys [lmap iterm $pins {[[$iterm getInst] getBBox] yCenter}]
     set x [expr {round(([[$driver getBBox] xCenter] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0)}]
     set y [expr {round(([[$driver getBBox] yCenter] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0)}]
-    set index [llength $cloned]
+    set index [dict size $cloned]
     set copy [odb::dbInst_create $block $master ${prefix}_clone_$index]
     $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $copy setPlacementStatus PLACED
     set copy_net [odb::dbNet_create $block ${prefix}_clone_net_$index]
     $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm A] connect $input_net
     [$copy findITerm Y] connect $copy_net
     foreach iterm $pins {
       $iterm disconnect
       $iterm connect $copy_net
     }
-    puts [format "clock loads: %s driver %s copied at (%.1f, %.1f), %d loads moved to the copy" $name [$driver getName] \
-      [expr {$x / double($unit)}] [expr {$y / double($unit)}] [llength $pins]]
+    estimate_parasitics -global_routing
+    set input_loads [lmap iterm [$input_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    if {[worst_load_slew $input_loads] > $aim} {
+      upsize_clock_drivers [dict create [$input_net getName] $input_loads] $aim
+    }
+    set input_slew [worst_load_slew $input_loads]
+    if {$input_slew > $aim} {
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $copy_net
+      estimate_parasitics -global_routing
+      puts [format "clock loads: %s driver %s not copied, its input net %s would read %.1f ps" $name [$driver getName] \
+        [$input_net getName] $input_slew]
+      continue
+    }
+    puts [format "clock loads: %s driver %s copied at (%.1f, %.1f), %d loads moved to the copy, input at %.1f ps" $name \
+      [$driver getName] [expr {$x / double($unit)}] [expr {$y / double($unit)}] [llength $pins] $input_slew]
     dict set cloned $name $pins
   }
   return $cloned
@@ -189,7 +209,7 @@ if {$missed eq ""} {
         dict set buffered $name [dict get $aimed $name]
       }
     }
-    set copied [clone_clock_drivers $buffered eco_clock]
+    set copied [clone_clock_drivers $buffered eco_clock [expr {$eco_clock_slew - 5}]]
     set clock_loads [dict filter $clock_loads script {name pins} {expr {![dict exists $copied $name]}}]
   }
   set_case_analysis 0 [get_ports scan_mode]
