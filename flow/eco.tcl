@@ -209,7 +209,9 @@ if {$missed eq ""} {
         dict set buffered $name [dict get $aimed $name]
       }
     }
-    set copied [clone_clock_drivers $buffered eco_clock [expr {$eco_clock_slew - 5}]]
+    # the copy's input net is judged at 54 ps on the estimate, which routed comes back under the limit (a load at
+    # 49 ps on the estimate was routed at 54.1)
+    set copied [clone_clock_drivers $buffered eco_clock $eco_clock_slew]
     set clock_loads [dict filter $clock_loads script {name pins} {expr {![dict exists $copied $name]}}]
   }
   set_case_analysis 0 [get_ports scan_mode]
