@@ -37,7 +37,7 @@ LOGS := $(BUILD)/logs
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc constraints/clocks.tcl constraints/interface.tcl grade/long_life.tcl
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/levels/$(DESIGN).tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn_$(SUPPLY_GRID).tcl \
   flow/scan_swap.tcl grade/long_life_routing.tcl
-STAGE_SCRIPTS := flow/settings.tcl flow/levels/$(DESIGN).tcl flow/stage.tcl flow/repair.tcl flow/extraction.tcl flow/extract_open.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
+STAGE_SCRIPTS := flow/settings.tcl flow/levels/$(DESIGN).tcl flow/stage.tcl flow/repair.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) grade/long_life_routing.tcl
 
 .PHONY: synth floorplan place check-floorplan regions netlist-def picture equivalence early ci-flow clean \
   scan check-scan cts global-route route eco leakage finish gds views layout equivalence-final picture-final
@@ -82,13 +82,13 @@ $(STAMPS)/route: $(GLOBAL_ROUTED) FORCE
 	@sh scripts/stamp.sh $@ $(GLOBAL_ROUTED) flow/route.tcl $(STAGE_SCRIPTS)
 
 $(STAMPS)/eco: $(ROUTED) FORCE
-	@sh scripts/stamp.sh $@ $(ROUTED) flow/eco.tcl flow/masters.tcl $(STAGE_SCRIPTS)
+	@sh scripts/stamp.sh $@ $(ROUTED) flow/eco.tcl flow/masters.tcl flow/extraction.tcl flow/extract_open.tcl $(STAGE_SCRIPTS)
 
 $(STAMPS)/leakage: $(ECO) FORCE
-	@sh scripts/stamp.sh $@ $(ECO) flow/leakage.tcl flow/power.tcl flow/masters.tcl $(STAGE_SCRIPTS)
+	@sh scripts/stamp.sh $@ $(ECO) flow/leakage.tcl flow/power.tcl flow/masters.tcl flow/extraction.tcl flow/extract_open.tcl $(STAGE_SCRIPTS)
 
 $(STAMPS)/finish: $(LEAKAGE) FORCE
-	@sh scripts/stamp.sh $@ $(LEAKAGE) flow/finish.tcl $(STAGE_SCRIPTS)
+	@sh scripts/stamp.sh $@ $(LEAKAGE) flow/finish.tcl flow/extraction.tcl flow/extract_open.tcl $(STAGE_SCRIPTS)
 
 $(STAMPS)/gds: $(FINAL)/$(TOP).def FORCE
 	@sh scripts/stamp.sh $@ $(FINAL)/$(TOP).def flow/stream.py

@@ -1,4 +1,5 @@
 source flow/stage.tcl
+source flow/extraction.tcl
 source flow/masters.tcl
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers
@@ -13,6 +14,7 @@ proc extract_and_read {spef} {
     read_spef -corner [$corner name] $spef
   }
   read_constraints
+  set_max_transition $::data_transition_aim [current_design]
 }
 
 # worst slack by corner, and limit violations with scan_mode free as repair_electrical sees them; a figure
@@ -102,7 +104,8 @@ proc cell_states {block} {
 # a clock buffer whose loads stay slow at its largest size is copied: the copy hangs on the buffer's input net,
 # halfway toward the slow loads, and drives them at the same level of the tree. A split would add a level to
 # those loads (30 ps of insertion at SS on the table builder's gate in a trial of release 1.5). The input net
-# then carries one load more, so its driver is sized up where its loads pass the aim; where no size mends it
+# then carries one load more, so the copy takes the smallest size that serves its loads, and the input net's
+# driver is sized up where its loads pass the aim; where no size mends it
 # (a clock gate's output took two BUFx24 inputs at 98 ps in a trial) the copy is taken back, for a split
 proc clone_clock_drivers {loads prefix aim} {
   set block [ord::get_db_block]
@@ -134,6 +137,15 @@ proc clone_clock_drivers {loads prefix aim} {
       $iterm connect $copy_net
     }
     estimate_parasitics -global_routing
+
+    # the copy takes the smallest size that brings its loads to the aim, so that it loads the input net least
+    set copy_cell [get_cells [$copy getName]]
+    foreach cell [lrange $::clock_cells 0 [lsearch -exact $::clock_cells [$master getName]]] {
+      replace_cell $copy_cell $cell
+      if {[worst_load_slew $pins] <= $::eco_clock_slew - 5} {
+        break
+      }
+    }
     set input_loads [lmap iterm [$input_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
     if {[worst_load_slew $input_loads] > $aim} {
       upsize_clock_drivers [dict create [$input_net getName] $input_loads] $aim
@@ -151,8 +163,9 @@ proc clone_clock_drivers {loads prefix aim} {
         [$input_net getName] $input_slew]
       continue
     }
-    puts [format "clock loads: %s driver %s copied at (%.1f, %.1f), %d loads moved to the copy, input at %.1f ps" $name \
-      [$driver getName] [expr {$x / double($unit)}] [expr {$y / double($unit)}] [llength $pins] $input_slew]
+    puts [format "clock loads: %s driver %s copied as a %s at (%.1f, %.1f), %d loads moved to the copy at %.1f ps, input at %.1f ps" \
+      $name [$driver getName] [[$copy getMaster] getName] [expr {$x / double($unit)}] [expr {$y / double($unit)}] \
+      [llength $pins] [worst_load_slew $pins] $input_slew]
     dict set cloned $name $pins
   }
   return $cloned

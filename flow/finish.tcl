@@ -1,4 +1,5 @@
 source flow/stage.tcl
+source flow/extraction.tcl
 set ::clock_tree_built 1
 
 # every row filled, taps kept

@@ -1,4 +1,5 @@
 source flow/stage.tcl
+source flow/extraction.tcl
 source flow/masters.tcl
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -11,6 +12,7 @@ foreach corner [sta::corners] {
   read_spef -corner [$corner name] $out/$top.spef
 }
 read_constraints
+set_max_transition $data_transition_aim [current_design]
 
 # thresholds from the most to the least leaky
 set threshold_order {SL L R}

@@ -127,9 +127,9 @@ set clock_slew_target 30
 set clock_load_aim 42
 # the grade's limit on clock paths, at every corner
 set clock_slew_limit 60
-# the stages from scan stitching on repair data transitions to 2 ps under the grade's 90 ps, over the constraints (placement and
-# synthesis read them as they stand): with the same extraction, sign-off's timer read 90.79 ps where the flow's
-# read 90.65 (run rel14-s8, hold165294/Y, at SS), and a repair aims at the limit itself
+# the ECO and leakage stages, which work on sign-off's extraction, repair data transitions to 2 ps under the
+# grade's 90 ps: with that extraction sign-off's timer read 90.79 ps where the flow's read 90.65 (run rel14-s8,
+# hold165294/Y, at SS), and a repair aims at the limit itself. The earlier stages read the grade as it stands
 set data_transition_aim 88
 set clock_trunk_layer M5
 set hold_margin 10

@@ -22,14 +22,12 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 # port budgets follow the mean clock arrival, so the constraints are read again whenever the tree changes
 proc read_constraints {} {
   read_sdc constraints/flow.sdc
-  set_max_transition $::data_transition_aim [current_design]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
 }
 
 source flow/repair.tcl
-source flow/extraction.tcl
 
 proc save_stage {folder} {
   global top
