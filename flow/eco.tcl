@@ -101,15 +101,15 @@ proc cell_states {block} {
   return $states
 }
 
-# a clock buffer whose loads stay slow at its largest size is copied: the copy hangs on the buffer's input net,
-# halfway toward the slow loads, and drives them at the same level of the tree. A split would add a level to
-# those loads (30 ps of insertion at SS on the table builder's gate in a trial of release 1.5). The input net
-# then carries one load more, so the copy takes the smallest size that serves its loads, and the input net's
-# driver is sized up where its loads pass the aim; where no size mends it
-# (a clock gate's output took two BUFx24 inputs at 98 ps in a trial) the copy is taken back, for a split
+# a clock buffer whose loads stay slow at its largest size is copied: the copy stands beside the buffer on its
+# input net and drives the slow loads alone, at the same level of the tree. A split would add a level to those
+# loads (30 ps of insertion at SS on the table builder's gate in a trial of release 1.5), and a copy placed
+# halfway toward them put the long wire on the input net, whose clock gate then read 57.6 ps at the copy and
+# its far register 20 ps later. The input net carries one load more, so the copy takes the smallest size that
+# serves its loads, and the input net's driver is sized up where its loads pass the aim; where no size mends it
+# the copy is taken back, for a split
 proc clone_clock_drivers {loads prefix aim} {
   set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
   set cloned {}
   dict for {name pins} $loads {
     set net [$block findNet $name]
@@ -120,10 +120,8 @@ proc clone_clock_drivers {loads prefix aim} {
       continue
     }
     set input_net [$input getNet]
-    set xs [lmap iterm $pins {[[$iterm getInst] getBBox] xCenter}]
-    set ys [lmap iterm $pins {[[$iterm getInst] getBBox] yCenter}]
-    set x [expr {round(([[$driver getBBox] xCenter] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0)}]
-    set y [expr {round(([[$driver getBBox] yCenter] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0)}]
+    set x [[$driver getBBox] xCenter]
+    set y [[$driver getBBox] yCenter]
     set index [dict size $cloned]
     set copy [odb::dbInst_create $block $master ${prefix}_clone_$index]
     $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -163,9 +161,8 @@ proc clone_clock_drivers {loads prefix aim} {
         [$input_net getName] $input_slew]
       continue
     }
-    puts [format "clock loads: %s driver %s copied as a %s at (%.1f, %.1f), %d loads moved to the copy at %.1f ps, input at %.1f ps" \
-      $name [$driver getName] [[$copy getMaster] getName] [expr {$x / double($unit)}] [expr {$y / double($unit)}] \
-      [llength $pins] [worst_load_slew $pins] $input_slew]
+    puts [format "clock loads: %s driver %s copied as a %s beside it, %d loads moved to the copy at %.1f ps, input at %.1f ps" \
+      $name [$driver getName] [[$copy getMaster] getName] [llength $pins] [worst_load_slew $pins] $input_slew]
     dict set cloned $name $pins
   }
   return $cloned
