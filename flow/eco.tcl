@@ -101,73 +101,6 @@ proc cell_states {block} {
   return $states
 }
 
-# a clock buffer whose loads stay slow at its largest size is copied: the copy stands beside the buffer on its
-# input net and drives the slow loads alone, at the same level of the tree. A split would add a level to those
-# loads (30 ps of insertion at SS on the table builder's gate in a trial of release 1.5), and a copy placed
-# halfway toward them put the long wire on the input net, whose clock gate then read 57.6 ps at the copy and
-# its far register 20 ps later. The input net carries one load more, so the copy takes the smallest size that
-# serves its loads, and the input net's driver is sized up where its loads pass the aim; where no size mends it
-# the copy is taken back, for a split
-proc clone_clock_drivers {loads prefix aim} {
-  set block [ord::get_db_block]
-  set cloned {}
-  dict for {name pins} $loads {
-    set net [$block findNet $name]
-    set driver [[$net getFirstOutput] getInst]
-    set master [$driver getMaster]
-    set input [$driver findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      continue
-    }
-    set input_net [$input getNet]
-    set x [[$driver getBBox] xCenter]
-    set y [[$driver getBBox] yCenter]
-    set index [dict size $cloned]
-    set copy [odb::dbInst_create $block $master ${prefix}_clone_$index]
-    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block ${prefix}_clone_net_$index]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm Y] connect $copy_net
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    estimate_parasitics -global_routing
-
-    # the copy takes the smallest size that brings its loads to the aim, so that it loads the input net least
-    set copy_cell [get_cells [$copy getName]]
-    foreach cell [lrange $::clock_cells 0 [lsearch -exact $::clock_cells [$master getName]]] {
-      replace_cell $copy_cell $cell
-      if {[worst_load_slew $pins] <= $::eco_clock_slew - 5} {
-        break
-      }
-    }
-    set input_loads [lmap iterm [$input_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-    if {[worst_load_slew $input_loads] > $aim} {
-      upsize_clock_drivers [dict create [$input_net getName] $input_loads] $aim
-    }
-    set input_slew [worst_load_slew $input_loads]
-    if {$input_slew > $aim} {
-      foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      odb::dbInst_destroy $copy
-      odb::dbNet_destroy $copy_net
-      estimate_parasitics -global_routing
-      puts [format "clock loads: %s driver %s not copied, its input net %s would read %.1f ps" $name [$driver getName] \
-        [$input_net getName] $input_slew]
-      continue
-    }
-    puts [format "clock loads: %s driver %s copied as a %s beside it, %d loads moved to the copy at %.1f ps, input at %.1f ps" \
-      $name [$driver getName] [[$copy getMaster] getName] [llength $pins] [worst_load_slew $pins] $input_slew]
-    dict set cloned $name $pins
-  }
-  return $cloned
-}
-
 # the ECO sizes up the drivers of clock loads over 90% of the limit, and splits a net only where its loads
 # stay over the limit itself
 set eco_clock_slew [expr {0.9 * $clock_slew_limit}]
@@ -207,28 +140,8 @@ if {$missed eq ""} {
     upsize_clock_drivers [slow_clock_loads $eco_clock_slew] [expr {$eco_clock_slew - 5}]
     set clock_loads [slow_clock_loads $clock_slew_limit]
   }
-  # a net whose driver is a clock buffer has its driver copied, and takes every load over the aim with it; the
-  # other nets are split
-  set copied {}
-  if {[dict size $clock_loads]} {
-    set aimed [slow_clock_loads $eco_clock_slew]
-    set buffered {}
-    dict for {name pins} $clock_loads {
-      set driver [[$block findNet $name] getFirstOutput]
-      if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $clock_cells} {
-        dict set buffered $name [dict get $aimed $name]
-      }
-    }
-    # the copy's input net is judged at 54 ps on the estimate, which routed comes back under the limit (a load at
-    # 49 ps on the estimate was routed at 54.1)
-    set copied [clone_clock_drivers $buffered eco_clock $eco_clock_slew]
-    set clock_loads [dict filter $clock_loads script {name pins} {expr {![dict exists $copied $name]}}]
-  }
   set_case_analysis 0 [get_ports scan_mode]
   set setup_margin_split $routed_setup_margin
-  if {[dict size $copied]} {
-    estimate_parasitics -global_routing
-  }
   if {[dict size $clock_loads]} {
     # the repair after a split runs on estimates, which read setup better than the extraction; their
     # difference on the layout before the split is added to the repair's margin
@@ -237,6 +150,31 @@ if {$missed eq ""} {
     set setup_margin_split [expr {$routed_setup_margin + max(0.0, [worst_slack -max] - $extracted)}]
     split_clock_nets $clock_loads $eco_clock_slew eco_clock
     estimate_parasitics -global_routing
+
+    # a split buffer repeats a long wire, so it takes the smallest size that brings its loads to the aim: the
+    # driver's own BUFx24 added 30 ps to the far register of the TS lane's unit 3 gate (362.0 ps of insertion at
+    # SS in a trial of release 1.5), over the 350 ps target
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![regexp {^eco_clock_buffer[0-9]*$} $name] || [dict exists $before_cells $name]} {
+        continue
+      }
+      set split_loads {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend split_loads $iterm
+        }
+      }
+      set split_cell [get_cells $name]
+      foreach cell [lrange $clock_cells 0 [lsearch -exact $clock_cells [[$inst getMaster] getName]]] {
+        replace_cell $split_cell $cell
+        if {[worst_load_slew $split_loads] <= $eco_clock_slew - 5} {
+          break
+        }
+      }
+      puts [format "clock loads: split buffer %s sized to %s, loads at %.1f ps" $name [[$inst getMaster] getName] \
+        [worst_load_slew $split_loads]]
+    }
   }
   if {[dict get $before_figures slew] + [dict get $before_figures capacitance] + [dict get $before_figures fanout] > 0} {
     repair_electrical

@@ -42,10 +42,10 @@ proc is_buffer_master {master} {
 }
 
 # the flow's own inserted cells, the port buffers of placement and scan stitching and the ECO stage's clock
-# splits and copies; the tool numbers the names given to a split
+# splits, whose given names the tool numbers
 set flow_names {
   {^input_buffer_scan_(mode|in_[0-9])[0-9]*$} port
-  {^eco_clock_(buffer[0-9]*|clone_[0-9]+)$} eco_trunk
+  {^eco_clock_buffer[0-9]*$} eco_trunk
 }
 
 proc class_of {inst name master} {
