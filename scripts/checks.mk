@@ -98,10 +98,21 @@ check-early-win:
 TABLE_PROOF = python3 scripts/prove.py --proof tb/proof/rc_table_miter.sv --top rc_table_miter --undefined zero \
   --files rtl/rc_pkg.sv rtl/rc_clock_gate.sv rtl/rc_table.sv
 
+# the TS lane's deskew at S = 8 alone, and with the sums that mask its descriptors by their valids
+DESKEW_FILES = rtl/rc_pkg.sv rtl/rc_lane_pkg.sv rtl/rc_clock_gate.sv rtl/rc_lane_deskew.sv
+DESKEW_PROOF = python3 scripts/prove.py --proof tb/proof/rc_deskew_miter.sv --top rc_deskew_miter --samples 8 \
+  --undefined zero --timeout 900 --files $(DESKEW_FILES)
+DESKEW_SUMS_PROOF = python3 scripts/prove.py --proof tb/proof/rc_deskew_sums_miter.sv --top rc_deskew_sums_miter \
+  --samples 8 --undefined zero --engine pdr --clocks enables --timeout 900 --files $(DESKEW_FILES) rtl/rc_lane_sums.sv
+
 check-mutant-proof:
 	@mkdir -p $(CHECKS)
 	$(TABLE_PROOF) --patch tests/mutants/table_exponent_reset.patch --work $(CHECKS)/mutant_proof \
 	  --report $(CHECKS)/mutant_proof.rpt
+	$(DESKEW_PROOF) --patch tests/mutants/deskew_pair_reset.patch --work $(CHECKS)/mutant_proof_pair \
+	  --report $(CHECKS)/mutant_proof_pair.rpt
+	$(DESKEW_SUMS_PROOF) --patch tests/mutants/deskew_line_reset.patch --work $(CHECKS)/mutant_proof_line \
+	  --report $(CHECKS)/mutant_proof_line.rpt
 
 # each lane at both settings of S sends a block's first word no later than its sums, and the next block's
 # first word at least four cycles after them, for every block shape of the specification and every pattern
@@ -233,6 +244,8 @@ check-scripts-fail: $(PLACED)
 	$(call expect_failure,win_order,FAILED: the property fails,$(WIN_PROOF) --replace --patch tests/cases/early_win/started_never_set.patch --work $(CASES)/win_order --report $(CASES)/win_order.rpt)
 	$(call expect_failure,sum_align,FAILED: the property fails,$(ALIGN_PROOF) --replace --patch tests/cases/lane_sum_align/vertical_sums_ignore_stop.patch --work $(CASES)/sum_align --report $(CASES)/sum_align.rpt)
 	$(call expect_failure,mutant_proof,FAILED: the mutant differs,$(TABLE_PROOF) --patch tests/cases/mutant_proof/dirty_clear_at_reset.patch --work $(CASES)/mutant_proof --report $(CASES)/mutant_proof.rpt)
+	$(call expect_failure,mutant_proof_pair,FAILED: the mutant differs,$(DESKEW_PROOF) --patch tests/cases/mutant_proof/deskew_word_reset.patch --work $(CASES)/mutant_proof_pair --report $(CASES)/mutant_proof_pair.rpt)
+	$(call expect_failure,mutant_proof_line,FAILED: the mutant differs,$(DESKEW_SUMS_PROOF) --patch tests/cases/mutant_proof/deskew_line_valid_reset.patch --work $(CASES)/mutant_proof_line --report $(CASES)/mutant_proof_line.rpt)
 	$(call expect_failure,host_state,could not be read,sh scripts/host_state.sh $(CASES)/host.rpt $(CASES)/no_such_folder)
 	$(handoff_cases)
 	@sed '1a // changed' build/colusa_rc/synth/$(TOP).v > $(CASES)/netlist_changed.v
