@@ -101,6 +101,45 @@ proc cell_states {block} {
   return $states
 }
 
+# moves each slow load that is a clock buffer halfway between its net's driver and its own loads, and sizes it
+# up from its own size until its loads read the aim on the estimate; the loads that are not clock buffers stay
+proc move_clock_loads {loads aim} {
+  global clock_cells
+  dict for {name pins} $loads {
+    set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set from [[$driver getInst] getBBox]
+    foreach iterm $pins {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm Y]
+      if {$master ni $clock_cells || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set own_loads [lmap load [[$output getNet] getITerms] {expr {[$load getIoType] eq "INPUT" ? $load : [continue]}}]
+      set xs [lmap load $own_loads {[[$load getInst] getBBox] xCenter}]
+      set ys [lmap load $own_loads {[[$load getInst] getBBox] yCenter}]
+      set x [expr {round(([$from xCenter] + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0)}]
+      set y [expr {round(([$from yCenter] + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0)}]
+      set box [$inst getBBox]
+      $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+      estimate_parasitics -global_routing
+      set cell [get_cells [$inst getName]]
+      foreach size [lrange $clock_cells [lsearch -exact $clock_cells $master] end] {
+        replace_cell $cell $size
+        if {[worst_load_slew $own_loads] <= $aim} {
+          break
+        }
+      }
+      puts [format "clock loads: %s on %s moved to (%.1f, %.1f) as a %s, its input at %.1f ps and its loads at %.1f ps" \
+        [$inst getName] $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] [[$inst getMaster] getName] \
+        [worst_load_slew [list $iterm]] [worst_load_slew $own_loads]]
+    }
+  }
+}
+
 # the ECO sizes up the drivers of clock loads over 90% of the limit, and splits a net only where its loads
 # stay over the limit itself
 set eco_clock_slew [expr {0.9 * $clock_slew_limit}]
@@ -140,6 +179,14 @@ if {$missed eq ""} {
     upsize_clock_drivers [slow_clock_loads $eco_clock_slew] [expr {$eco_clock_slew - 5}]
     set clock_loads [slow_clock_loads $clock_slew_limit]
   }
+  # a slow load that is a clock buffer far from its driver is moved to the middle of its two wires and sized
+  # up for its own loads, so each wire is half as long with no level added: a split buffer in front of the
+  # TS lane's unit 3 leaf, 116 um from its trunk buffer, added 30 to 33 ps to its register (360.9 ps of
+  # insertion at SS in trials of release 1.5, over the 350 ps target)
+  if {[dict size $clock_loads]} {
+    move_clock_loads $clock_loads [expr {$eco_clock_slew - 5}]
+    set clock_loads [slow_clock_loads $clock_slew_limit]
+  }
   set_case_analysis 0 [get_ports scan_mode]
   set setup_margin_split $routed_setup_margin
   if {[dict size $clock_loads]} {
@@ -150,31 +197,6 @@ if {$missed eq ""} {
     set setup_margin_split [expr {$routed_setup_margin + max(0.0, [worst_slack -max] - $extracted)}]
     split_clock_nets $clock_loads $eco_clock_slew eco_clock
     estimate_parasitics -global_routing
-
-    # a split buffer repeats a long wire, so it takes the smallest size that brings its loads to the aim: the
-    # driver's own BUFx24 added 30 ps to the far register of the TS lane's unit 3 gate (362.0 ps of insertion at
-    # SS in a trial of release 1.5), over the 350 ps target
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![regexp {^eco_clock_buffer[0-9]*$} $name] || [dict exists $before_cells $name]} {
-        continue
-      }
-      set split_loads {}
-      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-          lappend split_loads $iterm
-        }
-      }
-      set split_cell [get_cells $name]
-      foreach cell [lrange $clock_cells 0 [lsearch -exact $clock_cells [[$inst getMaster] getName]]] {
-        replace_cell $split_cell $cell
-        if {[worst_load_slew $split_loads] <= $eco_clock_slew - 5} {
-          break
-        }
-      }
-      puts [format "clock loads: split buffer %s sized to %s, loads at %.1f ps" $name [[$inst getMaster] getName] \
-        [worst_load_slew $split_loads]]
-    }
   }
   if {[dict get $before_figures slew] + [dict get $before_figures capacitance] + [dict get $before_figures fanout] > 0} {
     repair_electrical
