@@ -3,10 +3,10 @@ Integration notes
 
 Colusa-RC is delivered as one hardened block for the encoder's top level, at
 two levels built from the same RTL: ``colusa_rc`` codes 4 samples a cycle and
-``colusa_rc_s8`` codes 8 (:doc:`plan`, Eight-sample level). Release 1.4 holds
-both, built from commit ``4005e37``, ``colusa_rc`` by run ``rel14-rc`` and
-``colusa_rc_s8`` by run ``rel14-s8``, and every figure below comes from those
-runs. ``colusa_rc`` is signed off, and ``colusa_rc_s8`` is not (section Not
+``colusa_rc_s8`` codes 8 (:doc:`plan`, Eight-sample level). Release 1.5 holds
+both, built from commit ``61050f9``, ``colusa_rc`` by run ``rel15-rc`` and
+``colusa_rc_s8`` by run ``rel15-s8``, and each figure below names the run that
+made it. ``colusa_rc`` is signed off, and ``colusa_rc_s8`` is not (section Not
 signed off). These notes give
 what the top needs beyond the ports and registers of :doc:`interface`, which
 both levels share.
@@ -69,15 +69,16 @@ and on the notch's west edge in ``colusa_rc_s8`` (section Clocks). The
 positions along the edges follow each level's outline, so each level has a pin
 table of its own.
 
-Each table is written from its level's final DEF by ``make pin-table``. Both
-were written again from the final DEFs of runs ``rel14-rc`` and ``rel14-s8``
-and came out unchanged, so no pin has moved since release 1.2 and the first
-full pass of ``colusa_rc_s8``. ``make check-abstract`` builds the table again
-from the pins of the LEF abstract and fails where a row or the outline differs
-from the one included here, where a pin of the abstract differs from the DEF in
-direction, layer or shape, or where ``clk`` is not on the edge that the level's
-outline settings name. It passed on run ``rel14-s8``'s abstract with ``clk`` on
-the notch's west edge.
+Each table is written from its level's final DEF by ``make pin-table``. The
+final DEFs of runs ``rel15-rc`` and ``rel15-s8`` place every pin as release
+1.4's did, from which both tables were last written, so no pin has moved since
+release 1.2 and the first full pass of ``colusa_rc_s8``.
+``make check-abstract`` builds the table again from the pins of the LEF
+abstract and fails where a row or the outline differs from the one included
+here, where a pin of the abstract differs from the DEF in direction, layer or
+shape, or where ``clk`` is not on the edge that the level's outline settings
+name. It passed on run ``rel14-s8``'s abstract with ``clk`` on the notch's west
+edge.
 
 Pins of ``colusa_rc``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -174,7 +175,7 @@ Clocks
 budgets count from the mean clock arrival at the block's registers, not from
 the clock pin.
 
-.. list-table:: Clock pins, each 0.24 x 0.032 um on M6 (centres in um)
+.. list-table:: Clock pins, each 0.24 x 0.032 um on M6 (centres in um, loads of the timing views of runs ``rel15-rc`` and ``rel15-s8``)
    :header-rows: 1
 
    * - pin
@@ -187,11 +188,11 @@ the clock pin.
      - west edge, (0.120, 95.184)
      - west edge, (0.120, 116.752)
    * - load at ``clk``, slow to fast view
-     - 6.9 to 7.4 fF
-     - 8.6 to 9.1 fF
+     - 7.1 to 7.6 fF
+     - 8.3 to 8.8 fF
    * - load at ``pclk``, slow to fast view
-     - 4.6 to 5.1 fF
-     - 6.5 to 7.0 fF
+     - 4.6 to 5.0 fF
+     - 6.4 to 6.8 fF
 
 The top routes both clocks of ``colusa_rc`` to the west edge. In
 ``colusa_rc_s8``, ``clk`` enters at the notch's inner corner, 4.97 um north of
@@ -206,36 +207,36 @@ The timing views carry the block's own tree as clock tree paths
 and count it into every arc. The table gives the latest and the earliest path
 from the clock pin to a register for the rising edge at each corner, over the
 tables' range of slew at the clock pin. That range runs from 0 ps to 80 ps at
-``colusa_rc``'s clock pins and to 80 to 81 ps at ``colusa_rc_s8``'s. The
-falling edge's tables read up to 18 ps later.
+``colusa_rc``'s clock pins and to 79 to 80 ps at ``colusa_rc_s8``'s. The
+falling edge's tables read up to 21 ps later.
 
 .. list-table:: Clock latency in the timing views, rising edge, from the lowest to the highest slew at the pin (ps)
    :header-rows: 1
 
    * - clock, view
-     - ``colusa_rc`` latest (run ``rel14-rc``)
+     - ``colusa_rc`` latest (run ``rel15-rc``)
      - ``colusa_rc`` earliest
-     - ``colusa_rc_s8`` latest (run ``rel14-s8``)
+     - ``colusa_rc_s8`` latest (run ``rel15-s8``)
      - ``colusa_rc_s8`` earliest
    * - ``clk``, slow
-     - 310 to 326
-     - 215 to 229
-     - 319 to 334
-     - 219 to 232
+     - 312 to 328
+     - 218 to 232
+     - 329 to 344
+     - 222 to 235
    * - ``clk``, typical
-     - 237 to 249
-     - 165 to 175
-     - 240 to 251
-     - 169 to 179
+     - 239 to 251
+     - 167 to 177
+     - 249 to 261
+     - 172 to 181
    * - ``clk``, fast
-     - 198 to 206
-     - 135 to 142
-     - 201 to 209
-     - 137 to 144
+     - 200 to 208
+     - 136 to 144
+     - 206 to 213
+     - 139 to 146
    * - ``pclk``, slow
      - 70 to 92
-     - 55 to 73
-     - 69 to 90
+     - 54 to 73
+     - 70 to 90
      - 54 to 72
    * - ``pclk``, typical
      - 55 to 72
@@ -244,9 +245,9 @@ falling edge's tables read up to 18 ps later.
      - 42 to 56
    * - ``pclk``, fast
      - 46 to 59
-     - 35 to 47
-     - 45 to 58
      - 35 to 46
+     - 46 to 58
+     - 36 to 46
 
 The top balances its tree to the block's clock pins with these latencies. Its
 tree must reach a block's ``clk`` pin earlier than its own registers that
@@ -255,7 +256,7 @@ which the top builds its tree, so that the registers on both sides see the same
 edge. The same holds for ``pclk`` and the APB side's registers. OpenROAD's tree
 builder, run with ``-insertion_delay``, takes this figure from the loaded view
 itself: the latest path at zero slew, the mean of the rising and the falling
-edge, which is 317 ps for ``colusa_rc`` and 325 ps for ``colusa_rc_s8`` in the
+edge, which is 321 ps for ``colusa_rc`` and 334 ps for ``colusa_rc_s8`` in the
 slow view. A tree builder that does not read the views must be given the
 figure as the pin's insertion delay. The arcs of the views already count the
 block's tree, so the top's timer needs no clock latency on the block's pins.
@@ -335,7 +336,7 @@ Test
 shifts eight chains at 100 MHz. Every scan flop has an inverting output, so a
 chain of an odd number of flops delivers its data inverted at ``scan_out``.
 
-.. list-table:: Scan chains (scan stage of runs ``rel14-rc`` and ``rel14-s8``)
+.. list-table:: Scan chains (scan stage of runs ``rel15-rc`` and ``rel15-s8``)
    :header-rows: 1
 
    * - chain
@@ -360,8 +361,8 @@ chain of an odd number of flops delivers its data inverted at ``scan_out``.
      - 139 flops, inverted
 
 The synchronizers' stages stay out of the chains (23 flops in each level).
-The scan shift check flushed every chain of both release layouts with the
-lengths and inversions shown.
+The scan shift check flushed every chain of both release 1.4 layouts (runs
+``rel14-rc`` and ``rel14-s8``) with the lengths and inversions shown.
 
 Test environment
 ----------------
@@ -480,8 +481,24 @@ clock-to-output times of another corner.
 
 The kit has one set of extraction rules with a single RC model, and sign-off
 times every corner on one extraction. The final stage extracts the layout once,
-so the three SPEF files are that extraction under each corner's name, with the
-same content.
+with sign-off's extractor, the kit's rules and its via resistances, so the three
+SPEF files are that extraction under each corner's name, with the same content.
+They are the parasitics that sign-off times. On runs ``rel15-rc`` and
+``rel15-s8`` the final stage's SPEF and sign-off's parasitics differ only in
+their ``*DATE`` line.
+
+.. list-table:: Total wire capacitance of the two extractions, sum of the ``*D_NET`` totals
+   :header-rows: 1
+
+   * - extraction
+     - ``colusa_rc`` (run ``rel15-rc``)
+     - ``colusa_rc_s8`` (run ``rel15-s8``)
+   * - final stage, the hand-off SPEF
+     - 153.6 pF over 158,462 nets
+     - 295.6 pF over 275,606 nets
+   * - sign-off, its parasitics at SS, TT and FF
+     - 153.6 pF over 158,462 nets
+     - 295.6 pF over 275,606 nets
 
 ``make check-handoff`` runs three checks on the set:
 
@@ -511,45 +528,32 @@ same content.
 ``make handoff`` itself runs the set check, and the abstract check without the
 pin table. Each check is seen to fail on its bad inputs in ``make check-
 scripts-fail``, the set check also on a set whose grade is ``long_life.tcl``
-alone. On both release runs' sets all three checks passed.
+alone. On the sets of runs ``rel14-rc`` and ``rel14-s8`` all three checks
+passed. In ``make handoff`` of runs ``rel15-rc`` and ``rel15-s8`` the set check
+and the abstract check passed.
 
 Not signed off
 --------------
 
-``signoff/pending`` holds two rows of ``colusa_rc_s8``:
-``colusa_rc_s8:mutants:all``, the first mutant draw, which catches 25 of 30
-mutants against the 26 it needs since the RTL repairs moved the draw, and
-``colusa_rc_s8:electrical:slew/*/SS``, one pin 0.79 ps over the transition
-limit at SS. The hand-off of release 1.4 leaves these limits open at both
-levels:
+``signoff/pending`` holds one row of ``colusa_rc_s8``,
+``colusa_rc_s8:mutants:all``. The first mutant draw catches 25 of 30 mutants
+against the 26 it needs, since the RTL repairs moved the draw. Of the five
+survivors, 2, 25 and 27 are reset values that ``make check-mutant-proof``
+proves equivalent to the design. Mutant 8 changes the level buffer only for a
+win before the winner's first word, which the win order proof and the early-win
+check show never comes. Mutant 15 sets a decision stage valid at reset. The
+own stage valid check catches it, but the bench cannot carry that check on
+sign-off's flat mutated netlist, and its proof on the vertical lane ended
+without an answer after 900 s. The hand-off of release 1.5 leaves these limits
+open at both levels:
 
 - Every figure that involves a macro pin, and the macros' share of the power
   and the drop, rests on the SRAM's typical-only view and is an estimate
   (section SRAM macros).
 - The timing views carry no clock-crossing exception, so a port path that
   crosses the clocks is timed tighter at the top than in the block.
-- The SPEF files and the timing views rest on the final stage's extraction.
-  Sign-off extracts the same layout again with its own settings, and its
-  timing, power and drop figures rest on that extraction, whose total wire
-  capacitance is about 8% lower. The difference is not traced.
 - The shift budgets hold only in the test environment assumed above, which no
   top has yet confirmed.
-
-.. list-table:: Total wire capacitance of the two extractions, sum of the ``*D_NET`` totals
-   :header-rows: 1
-
-   * - extraction
-     - ``colusa_rc`` (run ``rel14-rc``)
-     - ``colusa_rc_s8`` (run ``rel14-s8``)
-   * - final stage, the hand-off SPEF
-     - 167.2 pF over 158,476 nets
-     - 319.8 pF over 275,618 nets
-   * - sign-off, its parasitics at SS, TT and FF
-     - 153.6 pF over 158,460 nets
-     - 295.6 pF over 275,602 nets
-   * - final stage over sign-off
-     - +8.9%
-     - +8.2%
 
 ``colusa_rc_s8`` is not signed off at release 1.4. Run ``rel14-s8`` ended in
 SIGNOFF FAIL with 27 checks passed, the electrical check failed and the mutant

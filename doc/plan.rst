@@ -484,15 +484,24 @@ stage has to split a clock net. The tree builder's slew aim holds at the
 leaves, and its trunks under the clock gates routed up to 9 ps slower than
 their placement estimates. Each trunk driver is therefore sized up until its
 loads read 42 ps on those estimates, 12 ps under the 54 ps at which the
-ECO stage sizes a driver up again on the routed layout. The ECO stage splits a
-clock net only where its loads stay over the 60 ps limit at the largest size,
-because a split puts a buffer's delay on its branch. A trunk that a port
-drives has no cell to
-size, so the clock buffer at its end is moved toward the port, a tenth of the
-distance at a time, until its input reads the aim. Only where that fails is
-the trunk given a clock buffer of its own at the port, sized like the others,
-because such a buffer adds a level to every arrival of the clock. A trunk is not split at the tree stage, because a
-split adds a level to its branch and skew to the tree.
+ECO stage sizes a driver up again on the routed layout. A trunk that a port
+drives has no cell to size, so the clock buffer at its end is moved toward the
+port, a tenth of the distance at a time, until its input reads the aim. Only
+where that fails is the trunk given a clock buffer of its own at the port,
+sized like the others, because such a buffer adds a level to every arrival of
+the clock. A trunk is not split at the tree stage, because a split adds a
+level to its branch and skew to the tree.
+
+The ECO stage judges the routed tree on sign-off's extraction (section Grade).
+Where a clock load stays over the 60 ps limit with its driver at the largest
+size, a load that is a clock buffer is moved halfway between its net's driver
+and its own loads, so that each of its two wires is about half as long, and is
+then sized up from its own size until its loads read 49 ps on the estimate.
+This adds no level. Only a load that is not a clock buffer is split onto a
+buffer of its own, because a split puts a buffer's delay on its branch. On run
+``rel15-rc`` the stage moved one leaf buffer, that of a single register of the
+TS lane's unit 3, 116 um from its trunk buffer, and made it a BUFx5
+(``clkbuf_leaf_0_u_lane_ts_g_ts_g_unit_3__u_unit__0235_``).
 
 Grade
 -----
@@ -522,13 +531,25 @@ Folding aging into the late derate is conservative for hold by 6% of the
 capture clock's unshared path, and is used instead of a second hold analysis.
 Hold is checked at SS and FF.
 
+From the ECO stage on, the flow extracts the routed layout with sign-off's
+extractor, the kit's rules and its via resistances, so the ECO, leakage and
+final stages, the hand-off and the own checks on the final layout read the
+parasitics that sign-off reads. The route stage's repair still runs on the
+router's own extraction, which read clock leaf inputs up to 29% and data pins
+up to 4.9% faster than sign-off's (runs ``rel14-rc`` and ``rel14-s8``). On the
+same parasitics sign-off's timer still reads a data transition slightly above
+the flow's (90.79 against 90.65 ps at ``hold165294/Y``, run ``rel14-s8``), so
+the ECO and leakage stages repair data transitions to 88 ps, 2 ps under the
+limit. The stages up to routing repair to the limit itself.
+
 After the routed layout is repaired, a cell whose every path keeps 20 ps of
 setup slack at SS under these derates moves to the next threshold up (SLVT to
 LVT, LVT to RVT). The kit draws each cell with the same footprint in every
 threshold, so no wire changes. The stage judges at 22 ps, because fill and the
 final extraction took up to 0.7 ps more from such a path. Hold and the
-transition limits must stay met. Clock tree cells, clock gates, synchronizer
-stages and the ``scan_en`` and ``scan_mode`` buffer trees keep their threshold.
+transition limits, with data at 88 ps, must stay met. Clock tree cells, clock
+gates, synchronizer stages and the ``scan_en`` and ``scan_mode`` buffer trees
+keep their threshold.
 SLVT cells are at most 32% of the logic cells, the standard cells that have a
 logic function. Taps, fill and decap are not counted (section Cells after
 layout).
@@ -1222,14 +1243,17 @@ each, and the tree came 21.5 ps later with 21.8 ps more skew (run
 
 On the level's own placement with ``clk`` at the notch corner, the tree stage
 reads 350.0 ps and 31.6 ps of skew on estimates. The routed tree of the
-release layout has 340.2 ps of insertion and 53.2 ps of skew at SS, 209.7 ps
-and 37.0 ps at FF (run ``rel14-s8``; the first full pass had 339.8 and
+release layout has 349.2 ps of insertion and 59.8 ps of skew at SS, 214.0 ps
+and 38.7 ps at FF (run ``rel15-s8``; the first full pass had 339.8 and
 37.7 ps).
 
 The tree's cells stay of the first threshold, its trunks on M5 and M6 (0.8% of
-the trunk wire below M5), and its worst clock-path slew is 53.7 ps at SS. The
-ECO stage found no clock load over its aim and split no clock net (run
-``rel14-s8``).
+the trunk wire below M5), and its worst clock-path slew is 53.7 ps at SS (run
+``rel14-s8``). The ECO stage found one clock load over the 60 ps limit, the
+input of a leaf buffer of the TS lane's deskew
+(``clkbuf_leaf_0_u_lane_ts_u_deskew__1051_``). It moved that buffer halfway
+between its driver and its two registers and made it a BUFx5, and it split no
+clock net (run ``rel15-s8``).
 
 Setup of the eight-sample level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
