@@ -77,7 +77,7 @@ release 1.2 and the first full pass of ``colusa_rc_s8``.
 abstract and fails where a row or the outline differs from the one included
 here, where a pin of the abstract differs from the DEF in direction, layer or
 shape, or where ``clk`` is not on the edge that the level's outline settings
-name. It passed on run ``rel14-s8``'s abstract with ``clk`` on the notch's west
+name. It passed on run ``rel15-s8``'s abstract with ``clk`` on the notch's west
 edge.
 
 Pins of ``colusa_rc``
@@ -136,8 +136,8 @@ The drop of the top's bumps and grid adds to the block's.
    :header-rows: 1
 
    * - figure
-     - ``colusa_rc`` (run ``rel14-rc``)
-     - ``colusa_rc_s8`` (run ``rel14-s8``)
+     - ``colusa_rc`` (run ``rel15-rc``)
+     - ``colusa_rc_s8`` (run ``rel15-s8``)
    * - power of the block
      - 110.7 mW
      - 140.6 mW
@@ -146,22 +146,22 @@ The drop of the top's bumps and grid adds to the block's.
      - 69.9 mW
    * - of which logic
      - 40.7 mW
-     - 70.8 mW
+     - 70.7 mW
    * - internal, switching, leakage, the macros' typical view included
-     - 56.8, 16.1, 1.74 mW
-     - 75.0, 27.6, 2.07 mW
+     - 56.8, 16.1, 1.73 mW
+     - 74.9, 27.6, 2.06 mW
    * - clock tree
      - 9.6 mW
      - 15.4 mW
    * - static IR drop on VDD
      - 0.84% (5.85 mV), at a level macro
-     - 0.93% (6.50 mV), at a leaf buffer of the ``clk`` tree
+     - 0.93% (6.49 mV), at a leaf buffer of the ``clk`` tree
    * - static IR drop on VSS
      - 0.87% (6.12 mV), at a level macro
      - 0.87% (6.11 mV), at a level macro
    * - worst drop in the logic, VDD and VSS
      - 4.64 mV, 5.30 mV
-     - 6.50 mV, 5.78 mV
+     - 6.49 mV, 5.78 mV
 
 The power figures are those of sign-off's reports. The drop figures of both levels are those of the drop
 check's logs, and the logic's worst drop is read from its voltage tables. The
@@ -279,7 +279,7 @@ script without the derates. The setup arc is an independent comparison. The
 clock-to-output tables are written from the timer's derated delays, because the
 timing model leaves the derates off its delay arcs, so those rows show that the
 rewrite took effect. The table gives one arc of each kind. On run
-``rel14-rc``'s and run ``rel14-s8``'s views the check passed at all three
+``rel15-rc``'s and run ``rel15-s8``'s views the check passed at all three
 corners.
 
 .. list-table:: Slow Liberty against the timer at SS with the grade (ps)
@@ -289,25 +289,25 @@ corners.
      - Liberty
      - timer with the grade
      - timer without derates
-   * - ``colusa_rc`` (run ``rel14-rc``), ``res_data[0]`` setup to ``clk``,
+   * - ``colusa_rc`` (run ``rel15-rc``), ``res_data[0]`` setup to ``clk``,
        rise, clock and data edges of 0 ps
-     - -41.46
-     - -41.46
-     - -68.31
-   * - ``colusa_rc_s8`` (run ``rel14-s8``), the same arc
-     - -9.55
-     - -9.55
-     - -42.16
-   * - ``colusa_rc`` (run ``rel14-rc``), ``clk`` to ``lvl_data[0]``, rise,
-       clock edge of 0 ps, at the table's least load, 2.37 fF
-     - 476.61
-     - 476.61
-     - 430.25
-   * - ``colusa_rc_s8`` (run ``rel14-s8``), the same arc at the table's least
-       load, 3.69 fF
-     - 494.93
-     - 494.93
-     - 446.86
+     - -43.16
+     - -43.16
+     - -70.08
+   * - ``colusa_rc_s8`` (run ``rel15-s8``), the same arc
+     - -12.47
+     - -12.47
+     - -45.14
+   * - ``colusa_rc`` (run ``rel15-rc``), ``clk`` to ``lvl_data[0]``, rise,
+       clock edge of 0 ps, at the table's least load, 2.73 fF
+     - 477.75
+     - 477.75
+     - 431.39
+   * - ``colusa_rc_s8`` (run ``rel15-s8``), the same arc at the table's least
+       load, 3.46 fF
+     - 496.25
+     - 496.25
+     - 448.16
 
 The timing model keeps no exception that has ``-through`` or ``-to``, so the
 clock-crossing bounds between ``clk`` and ``pclk`` are not in it, and a port
@@ -361,8 +361,8 @@ chain of an odd number of flops delivers its data inverted at ``scan_out``.
      - 139 flops, inverted
 
 The synchronizers' stages stay out of the chains (23 flops in each level).
-The scan shift check flushed every chain of both release 1.4 layouts (runs
-``rel14-rc`` and ``rel14-s8``) with the lengths and inversions shown.
+The scan shift check flushed every chain of both release 1.5 layouts (runs
+``rel15-rc`` and ``rel15-s8``) with the lengths and inversions shown.
 
 Test environment
 ----------------
@@ -528,9 +528,8 @@ their ``*DATE`` line.
 ``make handoff`` itself runs the set check, and the abstract check without the
 pin table. Each check is seen to fail on its bad inputs in ``make check-
 scripts-fail``, the set check also on a set whose grade is ``long_life.tcl``
-alone. On the sets of runs ``rel14-rc`` and ``rel14-s8`` all three checks
-passed. In ``make handoff`` of runs ``rel15-rc`` and ``rel15-s8`` the set check
-and the abstract check passed.
+alone. On the sets of runs ``rel15-rc`` and ``rel15-s8`` all three checks
+passed.
 
 Not signed off
 --------------
@@ -555,19 +554,17 @@ open at both levels:
 - The shift budgets hold only in the test environment assumed above, which no
   top has yet confirmed.
 
-``colusa_rc_s8`` is not signed off at release 1.4. Run ``rel14-s8`` ended in
-SIGNOFF FAIL with 27 checks passed, the electrical check failed and the mutant
-check open. The electrical check found one pin over the 90 ps transition limit
-at SS in both modes, the output of hold buffer ``hold165294`` at 90.79 ps. The
-mutant check's first draw caught 25 of 30 (83.3% against 85%, survivors 2, 8,
-15, 25 and 27), and its control draw 18 of 20. Both are pending rows. The
-three faults were caught. The record check did not apply, because the run wrote
-its 17 figures as new rows instead of comparing them. Every own check of the
-level passed. Its ``clk`` pin lies in the notch, where no top has yet shown a
-clock route through the entropy coder's floorplan.
+``colusa_rc_s8`` is not signed off at release 1.5. Run ``rel15-s8`` ended in
+SIGNOFF OPEN with 28 checks passed and the mutant check open on its pending
+row: the first draw caught 25 of 30 (83.3% against 85%, survivors 2, 8, 15, 25
+and 27), and the control draw 18 of 20. The electrical check passed, with the
+worst transition at SS 88.11 ps at ``hold154909/Y``. The three faults were
+caught. The record check did not apply, because the run wrote its 17 figures
+as new rows instead of comparing them. Every own check of the level passed.
+Its ``clk`` pin lies in the notch, where no top has yet shown a clock route
+through the entropy coder's floorplan.
 
-``colusa_rc`` is signed off again at release 1.4 by run ``rel14-rc``, which
+``colusa_rc`` is signed off again at release 1.5 by run ``rel15-rc``, which
 ended in SIGNOFF PASS with 29 checks passed and its four faults caught. The
 record check did not apply, because the run wrote its 16 figures as new rows
-instead of comparing them with release 1.3's. Every own check of the level
-passed.
+instead of comparing them with release 1.4's. Every own check of the level passed.

@@ -761,7 +761,7 @@ known by the names that each step gives them and by their masters. The logic
 cells are the standard cells that have a logic function, that is every class
 but taps, fill and decap, and macros.
 
-.. list-table:: Instances of the final layout by class (release 1.4)
+.. list-table:: Instances of the final layout by class (release 1.5)
    :header-rows: 1
 
    * - class
@@ -771,24 +771,24 @@ but taps, fill and decap, and macros.
      - S = 8, SLVT
    * - synthesized cells
      - 101,343
-     - 4,713
+     - 4,471
      - 170,328
-     - 13,490
+     - 12,916
    * - logic rebuilt by setup repair
      - 3,015
-     - 295
+     - 290
      - 5,751
-     - 938
+     - 887
    * - buffers and inverters of timing and electrical repair
-     - 42,681
-     - 4,279
-     - 81,794
-     - 13,678
+     - 42,683
+     - 3,996
+     - 81,798
+     - 13,244
    * - hold buffers
      - 2,377
      - 0
      - 3,298
-     - 0
+     - 1
    * - port buffers
      - 390
      - 1
@@ -818,31 +818,31 @@ but taps, fill and decap, and macros.
      - 275
      - 96
      - 497
-     - 236
+     - 234
    * - logic cells
-     - 152,056
-     - 9,637 (6.3%)
-     - 264,823
-     - 28,803 (10.9%)
+     - 152,058
+     - 9,107 (6.0%)
+     - 264,827
+     - 27,743 (10.5%)
    * - taps
      - 3,696
      - 0
      - 5,305
      - 0
    * - fill and decap
-     - 134,759
-     - 7,376
-     - 227,302
-     - 21,548
+     - 134,760
+     - 7,002
+     - 227,304
+     - 21,024
    * - macros
      - 12
      - 0
      - 12
      - 0
 
-The S = 4 columns are ``colusa_rc``'s release layout (run ``rel14-rc``) and
-the S = 8 columns ``colusa_rc_s8``'s (run ``rel14-s8``), both at commit
-``4005e37``. Of the synthesized cells 5,223 at S = 4 and 9,887 at S = 8 are
+The S = 4 columns are ``colusa_rc``'s release layout (run ``rel15-rc``) and
+the S = 8 columns ``colusa_rc_s8``'s (run ``rel15-s8``), both at commit
+``61050f9``. Of the synthesized cells 5,223 at S = 4 and 9,887 at S = 8 are
 no longer in the layout. About half of them are buffers and inverters that the
 repair removed, and the rest are cells of the logic that setup repair rebuilt.
 
@@ -850,9 +850,9 @@ The SLVT share of section Grade is taken over the logic cells. Counted by
 name instead, as every standard cell but the tap, fill and decap masters, it
 gives the same count, because the kit has no other cell without a logic
 function. The final netlist holds the taps, fill and decap cells too, and
-both counts leave them out. ``colusa_rc``'s 152,056 logic cells are 2,056 more
+both counts leave them out. ``colusa_rc``'s 152,058 logic cells are 2,058 more
 than 150,000, 1.5 times the planned 100,000 cells, and ``colusa_rc_s8``'s
-264,823 are 5,177 under its 270,000. Sign-off's size check applies that
+264,827 are 5,173 under its 270,000. Sign-off's size check applies that
 ceiling to the cells after synthesis less buffers and ties, 105,422 and
 178,628.
 
@@ -1186,10 +1186,10 @@ placement is +24.4 ps at SS, and the quantizer reaches every lane with
      - 61.8%
      - level writes, cost output, parts of all three lanes
 
-After layout the level holds 264,823 logic cells on its release layout (run
-``rel14-s8``), by class in the table of section Cells after layout, and 28,803
-of them (10.9%) are SLVT, the same count by name. The first full pass had
-262,349 and 20,935 (8.0%, run ``so-s8-2``). The logic cells stay 5,177 (1.9%)
+After layout the level holds 264,827 logic cells on its release layout (run
+``rel15-s8``), by class in the table of section Cells after layout, and 27,743
+of them (10.5%) are SLVT, the same count by name. The first full pass had
+262,349 and 20,935 (8.0%, run ``so-s8-2``). The logic cells stay 5,173 (1.9%)
 under 270,000, 1.5 times the planned 180,000 cells, and the cells after
 synthesis less buffers and ties, to which sign-off's size check applies that
 ceiling, are 178,628.
@@ -1248,8 +1248,8 @@ and 38.7 ps at FF (run ``rel15-s8``; the first full pass had 339.8 and
 37.7 ps).
 
 The tree's cells stay of the first threshold, its trunks on M5 and M6 (0.8% of
-the trunk wire below M5), and its worst clock-path slew is 53.7 ps at SS (run
-``rel14-s8``). The ECO stage found one clock load over the 60 ps limit, the
+the trunk wire below M5), and its worst clock-path slew is 53.0 ps at SS (run
+``rel15-s8``). The ECO stage found one clock load over the 60 ps limit, the
 input of a leaf buffer of the TS lane's deskew
 (``clkbuf_leaf_0_u_lane_ts_u_deskew__1051_``). It moved that buffer halfway
 between its driver and its two registers and made it a BUFx5, and it split no
@@ -1326,7 +1326,7 @@ Power and drop of the eight-sample level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the workload at TT the level takes 140.6 mW, 69.9 mW of it in the macros
-(estimate) and 70.8 mW in the logic, 1.7 times ``colusa_rc``'s 40.7 mW on a
-die 1.5 times larger (runs ``rel14-s8`` and ``rel14-rc``). The same M8 and M9
+(estimate) and 70.7 mW in the logic, 1.7 times ``colusa_rc``'s 40.7 mW on a
+die 1.5 times larger (runs ``rel15-s8`` and ``rel15-rc``). The same M8 and M9
 grid feeds it, and sign-off's drop check reads 0.93% on VDD and 0.87% on VSS,
-against 2% (run ``rel14-s8``). Run ``so-s8-1`` read 0.83% on VDD.
+against 2% (run ``rel15-s8``). Run ``so-s8-1`` read 0.83% on VDD.

@@ -440,6 +440,56 @@ picoseconds.
      - 356 router markers at the notch's pins; sign-off DRC clean
      - 106,566 synthesized, 152,056 placed
      - 20,240 (cells)
+   * - ``extract-probe-1``
+     - ``rel14-rc``'s and ``rel14-s8``'s final databases
+     - the flow's timer on the router's SPEF and on sign-off's, and
+       OpenROAD's extraction of ``rel14-rc``'s DEF: clock leaf inputs 47.6
+       against 61.5 ps and 53.7 against 64.0 ps at SS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 152,056 and 264,823
+     - not read
+   * - ``rel15-rc``
+     - clone made at ``7967081``, the ECO stage onward redone at
+       ``fe2d947``, ``b2fcb19`` and ``4b85377`` (``runs/trials_1_5.rst``),
+       sign-off at ``61050f9`` (release 1.5)
+     - ``colusa_rc``: every stage, whole sign-off with ``--record``, own
+       checks and reports; SIGNOFF PASS
+     - +20.2 (SS); sign-off +22.1
+     - 0.0
+     - +29.0 (SS), +11.5 (FF); sign-off +11.5
+     - as ``rel14-rc``: the same route DEF
+     - 356 router markers at the notch's pins; sign-off DRC clean
+     - 106,566 synthesized, 152,058 placed
+     - 20,240 (cells)
+   * - ``rel15-s8``
+     - clone made at ``fe2d947``, the tree stage onward redone at
+       ``b2fcb19`` and the ECO stage onward at ``4b85377``, sign-off at
+       ``61050f9`` (release 1.5)
+     - ``colusa_rc_s8``: every stage, whole sign-off with ``--record``, own
+       checks and reports; SIGNOFF OPEN (the mutant draw, pending)
+     - +22.0 (SS); sign-off +22.0
+     - 0.0
+     - +26.3 (SS), +11.4 (FF); sign-off +11.3
+     - as ``rel14-s8``: the same route DEF
+     - 358 router markers at the notch's pins; sign-off DRC clean
+     - 180,215 synthesized, 264,827 placed
+     - 34,053 (cells)
+   * - ``verify15-rc``, ``verify15-s8``
+     - ``61050f9``, clean clones, empty build folders
+     - ``make layout`` at 8 and 6 threads: final DEF, netlist, abstract and
+       Liberty byte-identical to ``rel15-rc``'s and ``rel15-s8``'s; SPEF and
+       GDS differ only in their dates
+     - as ``rel15-rc``, ``rel15-s8``
+     - 0.0
+     - as ``rel15-rc``, ``rel15-s8``
+     - as ``rel15-rc``, ``rel15-s8``
+     - as ``rel15-rc``, ``rel15-s8``
+     - 152,058 and 264,827 placed
+     - not read
 
 Records: :doc:`synth_first` (the choice of S), :doc:`place_s4` (placement
 timing at S = 4), :doc:`route_s4` (the first routed layout and its sign-off
@@ -478,10 +528,12 @@ trunk sizing of port-driven clock nets and the 30 ps load aim, run ``tree-s8-2``
 runs of release 1.3, runs ``rel13-rc`` and ``rel13-s8``), :doc:`trials_1_4` (the trial layouts of the
 repaired RTL and the mutant draw at S = 8, runs ``trial-rc``, ``trial-rc8``, ``trial-s8`` and ``fs-s8``)
 and :doc:`release_1_4` (the release runs of release 1.4 and the slew probe, runs ``rel14-rc``,
-``rel14-s8`` and ``eco-s8-1``).
+``rel14-s8`` and ``eco-s8-1``), :doc:`trials_1_5` (the extraction probe and the ECO stage's trials, run
+``extract-probe-1``) and :doc:`release_1_5` (the release runs of release 1.5 and their rebuilds, runs
+``rel15-rc``, ``rel15-s8``, ``verify15-rc`` and ``verify15-s8``).
 
 
 ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_FLAGS=--record`` wrote its ``colusa_rc``
-rows in run ``rel14-rc`` and ``make signoff DESIGN=colusa_rc_s8 SIGNOFF_FLAGS=--record`` its
-``colusa_rc_s8`` rows in run ``rel14-s8``, both at commit ``4005e37``. The record check of later runs
+rows in run ``rel15-rc`` and ``make signoff DESIGN=colusa_rc_s8 SIGNOFF_FLAGS=--record`` its
+``colusa_rc_s8`` rows in run ``rel15-s8``, both at commit ``61050f9``. The record check of later runs
 compares against it.
