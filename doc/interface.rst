@@ -315,7 +315,9 @@ is ignored and completes with ``apb_slverr``.
 Unused bits read 0, and ``apb_rdata`` is 0 on writes. An address that is not a
 multiple of 4 is unmapped. Every write to LANE_CTRL, QP_OVERRIDE or
 LAMBDA_OVERRIDE sends the word again, also one that leaves it unchanged. STATUS
-bit 0 reads 1 within 10 ``pclk`` cycles after the last such write.
+bit 0 reads 1 within 10 ``pclk`` cycles after the last such write at the
+``func`` clocks, and within 10 ``pclk`` cycles plus 9 ``clk`` cycles at any
+``pclk`` period of 1 to 15 ``clk`` periods.
 
 STATUS bit 1 reaches ``pclk`` through a synchronizer, so it follows the ``clk``
 domain up to 4 ``pclk`` cycles late, and it reads 0 from ``presetn`` until
@@ -362,4 +364,4 @@ Where requests meet
        ``res_ready`` rises only after the configuration has arrived.
    * - First cycle after ``presetn`` ends
      - An access phase that the reset held is completed: ``apb_ready`` rises
-       1 ``pclk`` cycle after the reset ends.
+       at the edge where the reset ends.

@@ -315,7 +315,10 @@ from the edge at which mode decision takes the first cost beat, one edge after
 the beat appears. A partial block reads no half. If the builder took it and it
 was not waiting for its set when it was cut short, it counts below as the block
 ahead of the next block: its table is built if the rows call for one, and the
-next block is taken and compared with it. Otherwise it counts as no block.
+next block is taken and compared with it. Otherwise it counts as no block. A
+block that was waiting for its set when it was cut short holds the builder
+until 3 cycles after the first beat that cut it, and the next block is taken no
+earlier.
 
 .. list-table:: Table ready, in ``clk`` cycles
    :header-rows: 1
